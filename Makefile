@@ -46,8 +46,9 @@ $(eval $(call content_stamp,4_cts,Routing,flow/cts.tcl flow/hold.tcl flow/clock_
 $(eval $(call content_stamp,5_1_grt,END,flow/grt.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,5_2_route,END,flow/route.tcl $(VIEWS)))
 $(eval $(call content_stamp,6_final,END,flow/final.tcl constraints/mrp_func.sdc $(VIEWS)))
+$(eval $(call content_stamp,6_eco,END,flow/eco.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 
-.PHONY: synth floorplan global place cts grt route final early bench ci check-floorplan clean FORCE \
+.PHONY: synth floorplan global place cts grt route final eco early bench ci check-floorplan clean FORCE \
         latency reset-xstate scan-flush slvt-share outline-check idle-power own-checks signoff
 
 # ----------------------------------------------------------------------------
@@ -61,7 +62,8 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
-final: $(BUILD_DIR)/6_final.gds
+final: $(BUILD_DIR)/6_final.odb
+eco: $(BUILD_DIR)/6_eco.gds
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth.sha
 	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
@@ -89,6 +91,17 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/5_2_route.sha
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb $(STAMPS)/6_final.sha
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
+# Sign-off parasitics of the routed database, at the slow and fast corners,
+# for the ECO round. The run's verdict on them is not needed here, but the
+# files are.
+ECO_SPEF_DIR := build/signoff/mrp.eco-spef
+$(ECO_SPEF_DIR)/parasitics/SS.spef: $(BUILD_DIR)/6_final.odb
+	-$(SIGNOFF) -D layout=6_final --only parasitics --out $(ECO_SPEF_DIR)
+	test -s $(ECO_SPEF_DIR)/parasitics/SS.spef && test -s $(ECO_SPEF_DIR)/parasitics/FF.spef
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_final.odb $(ECO_SPEF_DIR)/parasitics/SS.spef $(STAMPS)/6_eco.sha
+	$(call stage,6_eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
+
 # GDS from the final DEF with the platform's layer map. The technology file
 # names its LEFs relative to the DEF's folder, or the vias are lost.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -103,9 +116,9 @@ $(BUILD_DIR)/klayout.lyt:
 	  --output $@ --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD_DIR)
 
 # The SRAM macros have no layout and stay empty cells
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
+$(BUILD_DIR)/6_eco.gds: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/klayout.lyt
 	$(call stage,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mrp \
-	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd in_def=$(BUILD_DIR)/6_eco.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
@@ -134,7 +147,7 @@ check-floorplan:
 # Own checks
 # ----------------------------------------------------------------------------
 
-FINAL_DB    ?= $(BUILD_DIR)/6_final.odb
+FINAL_DB    ?= $(BUILD_DIR)/6_eco.odb
 CHECK_ROAD  := openroad -exit -no_init -threads 4
 
 latency:
@@ -151,7 +164,7 @@ outline-check:
 
 # Sign-off power on the idle run, beside the whole run's report on the workload
 idle-power:
-	$(SIGNOFF) -D power_run=idle --only power --out build/signoff/mrp.idle
+	$(SIGNOFF) -D power_run=idle --only power --out build/signoff/mrp.idle $(ECO_SPEF_DIR)
 	python3 scripts/idle_power.py --workload build/signoff/mrp/report.json --idle build/signoff/mrp.idle/report.json
 
 # Scan flush of a database's netlist, by default the final one
@@ -183,7 +196,7 @@ own-checks: latency reset-xstate scan-flush slvt-share outline-check idle-power
 # Every result from the sources to GDS, the whole sign-off run and the own
 # checks. The own checks run even when sign-off reports misses, and the
 # target fails if any of them fails.
-signoff: final
+signoff: eco
 	$(SIGNOFF)
 	$(MAKE) own-checks
 
@@ -197,4 +210,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff/mrp build/signoff/mrp.early build/signoff/mrp.bench build/signoff/mrp.ci \
-	  build/signoff/mrp.idle
+	  build/signoff/mrp.idle $(ECO_SPEF_DIR)

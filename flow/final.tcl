@@ -11,6 +11,18 @@ set_parasitics
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 
+# Verilog keeps instances and nets in one name space, so an instance that
+# shares its name with a net (the clock taps name both alike) is renamed
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+    incr renamed
+  }
+}
+puts "Instances renamed apart from nets: $renamed"
+
 # The database and DEF are written before extraction, which drops the
 # router's patches
 write_db $build_dir/6_final.odb

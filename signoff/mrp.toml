@@ -8,8 +8,8 @@ patience = 2
 
 [files]
 synth = "build/mrp/1_synth.v"
-odb   = "build/mrp/6_final.odb"
-gds   = "build/mrp/6_final.gds"
+odb   = "build/mrp/${layout}.odb"
+gds   = "build/mrp/${layout}.gds"
 
 # Modes
 [[mode]]
@@ -31,6 +31,9 @@ model = ["sim/fakeram7_128x64.v"]
 # Power on the sustained workload; -D power_run=idle gives the idle run
 [vars]
 power_run = "workload"
+# The layout after the ECO round; make reads the routed one before it, with
+# -D layout=6_final, for the round's parasitics
+layout = "6_eco"
 
 [power]
 workload = "test=$power_run"

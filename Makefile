@@ -46,7 +46,8 @@ $(eval $(call content_stamp,4_cts,Routing,flow/cts.tcl flow/hold.tcl flow/clock_
 $(eval $(call content_stamp,5_1_grt,END,flow/grt.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,5_2_route,END,flow/route.tcl $(VIEWS)))
 $(eval $(call content_stamp,6_final,END,flow/final.tcl constraints/mrp_func.sdc $(VIEWS)))
-$(eval $(call content_stamp,6_eco,END,flow/eco.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
+$(eval $(call content_stamp,6_eco_1_grt,END,flow/eco.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
+$(eval $(call content_stamp,6_eco,END,flow/eco_route.tcl $(VIEWS)))
 
 .PHONY: synth floorplan global place cts grt route final eco early bench ci check-floorplan clean FORCE \
         latency reset-xstate scan-flush slvt-share outline-check idle-power own-checks signoff
@@ -99,8 +100,11 @@ $(ECO_SPEF_DIR)/parasitics/SS.spef: $(BUILD_DIR)/6_final.odb
 	-$(SIGNOFF) -D layout=6_final --only parasitics --out $(ECO_SPEF_DIR)
 	test -s $(ECO_SPEF_DIR)/parasitics/SS.spef && test -s $(ECO_SPEF_DIR)/parasitics/FF.spef
 
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_final.odb $(ECO_SPEF_DIR)/parasitics/SS.spef $(STAMPS)/6_eco.sha
-	$(call stage,6_eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
+$(BUILD_DIR)/6_eco_1_grt.odb: $(BUILD_DIR)/6_final.odb $(ECO_SPEF_DIR)/parasitics/SS.spef $(STAMPS)/6_eco_1_grt.sha
+	$(call stage,6_eco_1_grt,ECO_SPEF_DIR=$(ECO_SPEF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco_1_grt.odb $(STAMPS)/6_eco.sha
+	$(call stage,6_eco,$(OPENROAD) flow/eco_route.tcl)
 
 # GDS from the final DEF with the platform's layer map. The technology file
 # names its LEFs relative to the DEF's folder, or the vias are lost.

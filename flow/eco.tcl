@@ -6,7 +6,8 @@
 # (the signoff command's extraction at the slow and fast corners, written by
 # make into ECO_SPEF_DIR). Unchanged cells keep their places and wires; new
 # and resized cells are legalised around them, and only the nets whose pins
-# changed or moved are routed again.
+# changed or moved are routed again. Detailed routing and fill follow in
+# eco_route.tcl, from the database that this script writes.
 
 source flow/views.tcl
 source flow/channels.tcl
@@ -201,9 +202,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-filler_placement $fill_cells
-check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -225,13 +223,7 @@ dict for {name pins} $signatures_after {
 puts "ECO: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file $build_dir/reports/eco_antennas.txt
-
-write_db $build_dir/6_eco.odb
-write_def $build_dir/6_eco.def
-write_verilog $build_dir/6_eco.v
+write_db $build_dir/6_eco_1_grt.odb
 
 report_to eco_summary.txt {
   puts "Input ports given their buffer again: $port_buffers"
@@ -239,4 +231,3 @@ report_to eco_summary.txt {
   puts "New or resized cells: $moved"
   puts "Nets routed again: $rerouted"
 }
-save_layout_image $build_dir/reports/eco.png

@@ -92,3 +92,65 @@ and KLayout streamed the GDS in 22 s. The flow's own extraction then gave a
 setup WNS of -29.6 ps at SS on one endpoint, the output port ``axil_phase``
 from its register ``u_clocks.axil_phase_reg``; sign-off timing on the extracted
 layout has not been run yet.
+
+3 ECO round on the routed database
+----------------------------------
+
+The ECO stage (``flow/eco.tcl`` and ``flow/eco_route.tcl``, ``make eco``)
+starts from ``6_final.odb`` of run ``route-1`` with the sign-off parasitics of
+that database, written by ``signoff run --only parasitics -D layout=6_final``
+(one set of RC rules serves both corners, so the SS and FF files are the
+same). With them the flow's timer gave the sign-off run's setup figure
+exactly: -42.65 ps at SS on ``u_engine.u_xbar.lane_return_data[21]_reg/D``
+(run ``signoff-1`` in ``signoff.rst``). The flow's own extraction, even with
+the platform's via resistances, had given -29.6 ps on another path and met
+this one, so the round works on the sign-off parasitics.
+
+Run ``eco-1`` (flow of commit ``f88f925``) was started three times. The first
+stopped on a report option that this OpenROAD build lacks. The second was
+stopped by hand in hold repair: with both corners loaded, paths from the
+AXI4-Lite ports and registers took the slow corner's ``axi_clk`` latency at the
+fast corner and showed hold misses of up to 175 ps that sign-off, one corner
+at a time, does not have (run ``signoff-1`` meets hold from and to
+``axi_clk`` at every corner, and no sign-off hold miss starts there). Hold
+repair now leaves paths from and to ``axi_clk`` alone, and the next sign-off
+run judges them. The third did the repairs below and was stopped by the
+kernel for lack of memory 40% into the first pass of detailed routing (43 GB
+at 8 threads, with a CI run started beside it).
+
+Run ``eco-2`` (flow of commit ``9b09e46``) made the same repairs, with the
+same figures, and wrote the globally routed ECO database
+(``6_eco_1_grt.odb``) after 759 s:
+
+=========================================  ==========================================
+Step                                       Result
+=========================================  ==========================================
+Input ports given a port buffer again      18 (sign-off had flagged five scan inputs)
+Clock drivers upsized                      19: 11 BUFx12 to BUFx16f, 8 SRAM branch
+                                           BUFx4 to BUFx8 (SRAM clock pins at
+                                           124 to 128 ps of slew at SS)
+Clock driver left as it is                 ``u_clocks.u_queue_gate.u_icg`` (ICGx2),
+                                           201.6 ps at the queue SRAM's clock pin
+Slew repair                                7 buffers on 6 nets
+Setup repair, SS                           35 cells resized, -42.7 ps to +10.1 ps
+Hold repair, both modes                    3,598 endpoints, worst -74.0 ps, TNS
+                                           -4,491 ps; 3,891 buffers, +1.0% area,
+                                           +8.0 ps after
+Legalisation of new and resized cells      3,578 cells moved, 0.1 um on average,
+                                           21.7 um at most
+Nets whose wires were removed              7,694
+Global routing, incremental                no congestion report, so no overflow
+=========================================  ==========================================
+
+Detailed routing of ``eco-2``, with the fill now placed after it, peaked at
+37 GB at 8 threads and had reached 40% of its first pass (3,309 markers so
+far) after 23 minutes when it was stopped so that the session could land
+within its time. Each pass of the router over the whole die takes about an
+hour at this size even though only 7,694 nets were removed. The routed ECO
+database, its GDS and its sign-off run are open; ``make eco`` restarts from
+``6_eco_1_grt.odb``.
+
+The hold repair found 3,598 endpoints against sign-off's few hundred,
+because scan_en is free there (every scan input path of mode ``func`` is timed
+as a shift path as well) and the margin is 8 ps; whether this over-repairs is
+judged by the next sign-off run.

@@ -10,6 +10,10 @@ runs from ``cts-1`` on used the flow of commit ``049fa76`` or the stage
 scripts that led to it. Area is the design area of the stage's database
 (macros, cells and taps). DRC is the detailed router's final marker count. The
 slack of ``route-1`` is from the flow's own extraction, not from sign-off.
+``signoff-1`` gives the sign-off run's worst setup at SS and worst hold over
+both modes and all corners. The ECO runs give the flow's timer on the
+sign-off parasitics of ``route-1`` after repair and before their own
+routing, which neither finished.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -26,4 +30,7 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``cts-3``              0248209     tree       +5.0      0         +4.8   n/a       n/a      27,421    ``clock-tree.rst``
 ``grt-1``              0248209     global rt  +0.1      0         +4.7   none      n/a      28,227    ``routing.rst``
 ``route-1``            0248209     routed     -29.6     -29.6     n/a    none      0        28,227    ``routing.rst``
+``signoff-1``          0248209     sign-off   -42.7     -345.7    -90.6  n/a       n/a      n/a       ``signoff.rst``
+``eco-1``              0248209     ECO        +10.1     0         +8.0   none      stopped  n/a       ``routing.rst``
+``eco-2``              0248209     ECO grt    +10.1     0         +8.0   none      stopped  n/a       ``routing.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

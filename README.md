@@ -22,21 +22,26 @@ them.
 
 The table gives each target of the block specification with the latest
 measured figure, the commit and run that produced it, and what is still open.
-Nothing is signed off yet. The flow has run to GDS on the current RTL: global
-routing without overflow (run `grt-1`) and detailed routing with no router
-marker and no antenna violation after nine iterations in 2 h 47 min (run
-`route-1`), then the final database, DEF and GDS. The full `signoff` run in
-both modes has not been run on it yet, so every timing figure below is the
-flow's own timer, not a sign-off figure.
+Nothing is signed off yet. The flow has run to GDS on the current RTL (run
+`route-1`), and the first whole `signoff` run (`signoff-1`, see
+`runs/signoff.rst`) has judged that layout: setup and hold misses of up to
+91 ps, 36 to 40 data pins over the slew limit, clock slew over its limit at
+TT, and every netlist check stopped by an instance that shared a net's name.
+The name clash is fixed in the final stage. The ECO stage (`make eco`) that
+repairs the timing and electrical misses on the routed database is written;
+its first run (`eco-1`) was stopped by the kernel for lack of memory during
+detailed routing, and its second run is recorded in `runs/routing.rst` as
+far as it has gone.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
 | Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | bench `test=workload` through `signoff --only bench`, commit `0248209` | met in RTL simulation; not yet on the final netlist |
-| Setup at SS with OCV, `func` | slack at least 0 | -29.6 ps (TNS -29.6 ps, one endpoint) | run `route-1`, commit `0248209`, flow's own extraction | missed by one path after routing (+0.1 ps at global routing); sign-off timing and the ECO stage to come |
-| Hold at FF, `func` and shift paths | slack at least 0 | +4.7 ps (11,034 hold buffers added after the tree) | run `grt-1`, fast corner alone | met at global routing in the flow's timer; extraction and sign-off to come |
+| Setup at SS with OCV, `func` | slack at least 0 | -42.7 ps (42 endpoints, -0.35 ns in all) | `signoff-1` on run `route-1`, commit `0248209` | missed; the ECO stage's setup repair reaches +10.1 ps on the same parasitics, its routing is open |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | -43.7 ps at SS (SRAM read data), -11.9 ps at FF, -90.6 ps in `shift` at SS (scan inputs) | `signoff-1` on run `route-1`, commit `0248209` | missed; repaired in the ECO stage, routing open |
+| Slew and clock slew | 320 ps data, 60 ps clock | 36 to 40 data pins over (worst 352 ps); 28 clock pins at 69.6 ps at TT | `signoff-1` | missed; repaired in the ECO stage, routing open |
 | SLVT share | at most 25% of cells | 0.69% (759 of 109,920 cells) | `make slvt-share` on run `cts-3` | met after the tree; the final netlist is still to come |
-| Idle power | at most 15% of full-load cell power | not measured | | open: needs the final netlist and `signoff` power |
-| Static IR drop | at most 3% per rail | not measured | | open: needs the routed database |
+| Idle power | at most 15% of full-load cell power | not measured | | open: `signoff-1` could not read the netlist for power |
+| Static IR drop | at most 3% per rail | not measured | | open: `signoff-1` could not read the netlist for power |
 | Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency`, commit `0248209` | met |
 | Write latency, farthest bank | at most 4 cycles | 4 cycles (28,821 writes at 3, 4,161 at 4) | `make latency`, commit `0248209` | met |
 | Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate`, commit `0248209` | met |
@@ -70,7 +75,8 @@ floorplan check. The stages can also be run one at a time:
 | `make cts` | `build/mrp/4_cts.odb`: clock tree, SRAM clock taps, setup repair at both corners, hold repair at the fast corner |
 | `make grt` | `build/mrp/5_1_grt.odb`: global routing and repair on its parasitics |
 | `make route` | `build/mrp/5_2_route.odb`: fill and detailed routing |
-| `make final` | `build/mrp/6_final.odb`, `.def`, `.v` and `6_final.gds` |
+| `make final` | `build/mrp/6_final.odb`, `.def`, `.v`: the routed database with instances renamed apart from nets |
+| `make eco` | `build/mrp/6_eco.odb`, `.def`, `.v` and `6_eco.gds`: the ECO round on the sign-off parasitics of `6_final` (port buffers, clock drivers, slew, setup, hold in both modes), routing of the touched nets, fill |
 | `make signoff` | everything above, then `signoff run signoff/mrp.toml` and the own checks |
 | `make own-checks` | `latency`, `reset-xstate`, `scan-flush`, `slvt-share`, `outline-check` and `idle-power` |
 | `make early` | `signoff run --early` on the placed database |
@@ -83,9 +89,15 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
-takes the sum of the stage times in `runs/runs.rst` and the sign-off run:
-about 35 minutes to placement at 8 threads, 30 for the tree and hold repair,
-and the routing and sign-off times recorded there once they have run.
+takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
+Measured so far: about 35 minutes to placement at 8 threads, 33 for the tree
+and hold repair, 25 for global routing, 2 h 47 min for detailed routing at 14
+threads (46 GB; use at most 8 threads on a 48 GB machine), 3 for the final
+stage, 14 for the sign-off parasitics that the ECO round reads, 13 for the
+ECO repairs and their global routing, and 38 for the whole sign-off run at
+8 threads. The ECO round's detailed routing has not finished yet (its first
+pass over the die takes about an hour at 8 threads), so the total of
+`make signoff` is not measured: by the parts, about 6 to 7 hours.
 
 The bench's cases are generated by `python3 model/gen_cases.py` from the
 reference model `model/mrp_model.py`; `python3 model/test_model.py` runs the

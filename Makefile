@@ -43,10 +43,10 @@ $(eval $(call content_stamp,1_synth,Floorplan,flow/synth.tcl design.json $(RTL_F
 $(eval $(call content_stamp,2_floorplan,Placement,flow/floorplan.tcl flow/channels.tcl $(VIEWS)))
 $(eval $(call content_stamp,3_place,Clock tree,flow/place.tcl flow/scan_swap.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,4_cts,Routing,flow/cts.tcl flow/hold.tcl flow/clock_taps.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
-$(eval $(call content_stamp,5_1_grt,END,flow/grt.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
+$(eval $(call content_stamp,5_1_grt,END,flow/grt.tcl flow/repair.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,5_2_route,END,flow/route.tcl $(VIEWS)))
 $(eval $(call content_stamp,6_final,END,flow/final.tcl constraints/mrp_func.sdc $(VIEWS)))
-$(eval $(call content_stamp,6_eco_1_grt,END,flow/eco.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
+$(eval $(call content_stamp,6_eco_1_grt,END,flow/eco.tcl flow/repair.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,6_eco,END,flow/eco_route.tcl $(VIEWS)))
 
 .PHONY: synth floorplan global place cts grt route final eco early bench ci check-floorplan clean FORCE \
@@ -65,6 +65,10 @@ grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 final: $(BUILD_DIR)/6_final.odb
 eco: $(BUILD_DIR)/6_eco.gds
+
+# The layout that sign-off and the own checks judge: the routed one, or the
+# ECO round's with LAYOUT=6_eco
+LAYOUT ?= 6_final
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth.sha
 	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
@@ -120,9 +124,9 @@ $(BUILD_DIR)/klayout.lyt:
 	  --output $@ --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD_DIR)
 
 # The SRAM macros have no layout and stay empty cells
-$(BUILD_DIR)/6_eco.gds: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/klayout.lyt
-	$(call stage,6_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mrp \
-	  -rd in_def=$(BUILD_DIR)/6_eco.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb $(BUILD_DIR)/klayout.lyt
+	$(call stage,$*_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mrp \
+	  -rd in_def=$(BUILD_DIR)/$*.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
@@ -151,7 +155,7 @@ check-floorplan:
 # Own checks
 # ----------------------------------------------------------------------------
 
-FINAL_DB    ?= $(BUILD_DIR)/6_eco.odb
+FINAL_DB    ?= $(BUILD_DIR)/$(LAYOUT).odb
 CHECK_ROAD  := openroad -exit -no_init -threads 4
 
 latency:
@@ -168,7 +172,7 @@ outline-check:
 
 # Sign-off power on the idle run, beside the whole run's report on the workload
 idle-power:
-	$(SIGNOFF) -D power_run=idle --only power --out build/signoff/mrp.idle $(ECO_SPEF_DIR)
+	$(SIGNOFF) -D layout=$(LAYOUT) -D power_run=idle --only power --out build/signoff/mrp.idle
 	python3 scripts/idle_power.py --workload build/signoff/mrp/report.json --idle build/signoff/mrp.idle/report.json
 
 # Scan flush of a database's netlist, by default the final one
@@ -198,16 +202,17 @@ own-checks: latency reset-xstate scan-flush slvt-share outline-check idle-power
 # ----------------------------------------------------------------------------
 
 # Every result from the sources to GDS, the whole sign-off run and the own
-# checks. The own checks run even when sign-off reports misses, and the
-# target fails if any of them fails.
-signoff: eco
-	$(SIGNOFF)
-	$(MAKE) own-checks
+# checks, on the routed layout or, with LAYOUT=6_eco, on the ECO round's.
+# The own checks run even when sign-off reports misses, and the target fails
+# if any of them fails.
+signoff: $(BUILD_DIR)/$(LAYOUT).gds
+	$(SIGNOFF) -D layout=$(LAYOUT); status=$$?; $(MAKE) own-checks && exit $$status
 
-# CI: the bench, the flow through global placement with its checks, the
-# early sign-off run on that database, and the floorplan targets
+# CI: the bench, mutants and coverage (from RTL freeze on), the flow through
+# global placement with its checks, the early sign-off run on that database,
+# and the floorplan targets
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mrp.ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/mrp.ci
 	$(MAKE) global TIMING_DRIVEN=0
 	$(MAKE) early EARLY_DB=$(BUILD_DIR)/3_1_global.odb
 	$(MAKE) check-floorplan PLACED_DB=$(BUILD_DIR)/3_1_global.odb

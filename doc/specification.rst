@@ -739,7 +739,8 @@ about 50,500  Core area, (11,597 + 14,630) / 0.52
 ============  =================================================================
 
 The die is 255.0 um x 209.0 um (53,295 um2, aspect 1.22) with a core margin of
-2.16 um, which gives a core of about 250.7 um x 204.6 um. The width is set by
+2.16 um, which gives a core of 250.7 um x 203.0 um in whole rows. This outline
+is fixed at RTL freeze, and the placed design fills 52.0% of the core. The width is set by
 the bank rows. Four facing pairs take 4 x (2 x 16.72 + 10) = 174 um, which
 leaves about 77 um for the gaps between the pairs and at the row ends, where
 the band's routes cross the rows. The height is set by the band. Two rows of

@@ -200,21 +200,38 @@ proc hang_macro_clocks {macro_nets lead} {
     # lead sets it. The gate takes the latest free-tree net near it that is
     # still early enough, and delay buffers make up the rest.
     set wanted [expr {[clock_arrival [iterm_pin $clock_input]] + [macro_shift $macros $channels $lead]}]
+
+    # The reach widens where no net near the gate is early enough, since a
+    # gate placed far from the root's early branches would otherwise get none
     lassign [$gate getLocation] gate_x gate_y
     set best ""
-    foreach net [free_tree_nets] {
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} continue
-      lassign [[$driver getInst] getLocation] x y
-      if {[microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] > $sram_tap_reach} continue
-      set arrival [clock_arrival [iterm_pin $driver]]
-      if {$arrival > $wanted} continue
-      if {$best eq "" || $arrival > [lindex $best 0]} {
-        set best [list $arrival $net]
+    set earliest ""
+    foreach reach [list $sram_tap_reach [expr {2 * $sram_tap_reach}] [expr {4 * $sram_tap_reach}]] {
+      foreach net [free_tree_nets] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] x y
+        if {[microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] > $reach} continue
+        set arrival [clock_arrival [iterm_pin $driver]]
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+          set earliest [list $arrival $net]
+        }
+        if {$arrival > $wanted} continue
+        if {$best eq "" || $arrival > [lindex $best 0]} {
+          set best [list $arrival $net]
+        }
       }
+      if {$best ne ""} break
     }
     if {$best eq ""} {
-      error "no free-tree net within $sram_tap_reach um of [$gate getName] arrives before $wanted ps"
+      if {$earliest eq ""} {
+        error "no free-tree net within [expr {4 * $sram_tap_reach}] um of [$gate getName]"
+      }
+      puts [format "Clock taps: no net near %s arrives before %.1f ps; the earliest, %.1f ps, is taken" \
+        [$gate getName] $wanted [lindex $earliest 0]]
+      set best $earliest
+    } else {
+      puts [format "Clock taps: %s tapped within %d um" [$gate getName] $reach]
     }
     lassign $best arrival net
     $clock_input disconnect

@@ -11,6 +11,7 @@
 
 source flow/views.tcl
 source flow/channels.tcl
+source flow/repair.tcl
 
 set spef_dir $::env(ECO_SPEF_DIR)
 
@@ -19,13 +20,6 @@ set spef_dir $::env(ECO_SPEF_DIR)
 set eco_setup_margin_ps  10
 set eco_hold_margin_ps   8
 set clock_slew_target_ps 50
-set clock_upsize {
-  BUFx2_ASAP7_75t_L  BUFx4_ASAP7_75t_L
-  BUFx4_ASAP7_75t_L  BUFx8_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L  BUFx12_ASAP7_75t_L
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  ICGx1_ASAP7_75t_L  ICGx2_ASAP7_75t_L
-}
 
 read_physical
 read_libraries
@@ -92,64 +86,13 @@ global_route -start_incremental
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Every data input reaches the logic through one buffer beside its pin. Hold
-# repair put its delay cells ahead of some scan inputs' buffers and so left
-# the port on logic; those get a buffer of their own again.
-lassign $port_buffer_cell buffer_master buffer_in buffer_out
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk}} continue
-  set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1} {
-    set master [[[lindex $iterms 0] getInst] getMaster]
-    if {[string match BUF* [$master getName]]} continue
-  }
-  set name [string map {[ _ ] ""} [$bterm getName]]
-  set buffered [odb::dbNet_create $block ${name}_buffered]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] port_buffer_$name]
-  [$inst findITerm $buffer_in] connect $net
-  [$inst findITerm $buffer_out] connect $buffered
-  set box [$bterm getBBox]
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  incr port_buffers
-}
-puts "ECO: $port_buffers input ports given their buffer again"
+set port_buffers [add_port_buffers]
 
 # ----------------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------------
 
-# A clock driver whose sinks see more than the target slew at the slow corner
-# takes the next larger buffer; gates and the largest buffer are reported
-set upsized 0
-set clock_drivers {}
-foreach pin [sta::all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew <= $clock_slew_target_ps} continue
-  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set clock_drivers [[$iterm getInst] getName] $slew
-    }
-  }
-}
-dict for {name slew} $clock_drivers {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $clock_upsize $master]} {
-    replace_cell $name [dict get $clock_upsize $master]
-    puts [format "ECO: clock driver %s %s -> %s (sink slew %.1f ps)" $name $master [dict get $clock_upsize $master] $slew]
-    incr upsized
-  } else {
-    puts [format "ECO: clock driver %s %s left as it is (sink slew %.1f ps)" $name $master $slew]
-  }
-}
+set upsized [upsize_clock_drivers $clock_slew_target_ps]
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and setup
@@ -162,23 +105,7 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap
 # Hold, in both modes
 # ----------------------------------------------------------------------------
 
-# Shift paths: scan_en is left free, and the scan inputs are timed as mode
-# shift times them, from the mean register arrival
-unset_case_analysis [get_ports scan_en]
-set scan_inputs [get_ports scan_in*]
-unset_path_exceptions -from $scan_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
-
-# With both corners loaded, axi_clk takes the slow corner's latency up to its
-# gate at the fast corner too, and the AXI4-Lite ports are timed from its
-# registers, so paths from and to that clock show hold misses of up to 175 ps
-# that each corner alone does not have. The sign-off run that this round
-# starts from meets hold into axi_clk at every corner, and its misses in clk
-# are the SRAM read data and the scan inputs; paths from and to axi_clk are
-# left alone here, and the next sign-off run judges them again.
-set_false_path -hold -to   [get_clocks axi_clk]
-set_false_path -hold -from [get_clocks axi_clk]
-
+time_hold_in_both_modes
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source flow/views.tcl
 source flow/channels.tcl
+source flow/repair.tcl
 
 read_physical
 read_libraries
@@ -13,10 +14,6 @@ set_routing
 dont_use_cells
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-
-# Shift paths get hold repair too: scan_en is left free here, and sign-off
-# holds it in each mode
-unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -41,17 +38,37 @@ report_to grt_timing_before.txt {
 }
 
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_design
+
+# Clock drivers first, so that the data repairs see the clock as it will be
+global_route -start_incremental
+set clocks_upsized [upsize_clock_drivers $clock_slew_target_ps]
+join_channel_groups
+legalize
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_clock.rpt
+
+# Slew and capacitance with a margin for detailed routing, whose wires are
+# longer than the global router's estimate
+estimate_parasitics -global_routing
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 join_channel_groups
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
 
+# Setup with a margin for the difference between the global-route estimate
+# and the sign-off extraction of the routed layout (run signoff-1 missed by
+# 42.7 ps where this stage had met with no margin)
 estimate_parasitics -global_routing
-# Hold was repaired after the tree with the fast corner alone, for the
-# reason given there; misses that routing leaves go to the ECO stage
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $grt_setup_margin_ps
+
+# Hold at both corners and in both modes: the SRAM read data misses hold at
+# the slow corner (typical-only SRAM views), and the scan inputs are timed
+# only in mode shift. The tree's hold repair saw the fast corner alone.
+time_hold_in_both_modes
+repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+
 global_route -start_incremental
+set port_buffers [add_port_buffers]
 join_channel_groups
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt
@@ -73,6 +90,8 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_to grt_timing.txt {
   puts "Cells added by repair after global routing: [expr {$cells_after - $cells_before}]"
+  puts "Clock drivers upsized: $clocks_upsized"
+  puts "Input ports given their buffer again: $port_buffers"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl  Fill and detailed routing
+# route.tcl  Detailed routing and fill
 # ============================================================================
 
 source flow/views.tcl
@@ -10,20 +10,21 @@ read_db $build_dir/5_1_grt.odb
 set_routing
 
 # ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Filled before detailed routing, so the router sees the decap cells
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $build_dir/reports/route_antennas.txt
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Filled after routing: with some 150,000 fill and decap cells in place, the
+# router of run route-1 peaked at 46 GB of the machine's 47 at 14 threads
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
 write_db $build_dir/5_2_route.odb

@@ -193,6 +193,13 @@ set hold_buffer_percent 20
 # ----------------------------------------------------------------------------
 
 set congestion_iterations 100
+# Repair after global routing, with margins for the sign-off extraction of
+# the routed layout; slew and capacitance margins in percent
+set clock_slew_target_ps  50
+set grt_slew_margin       15
+set grt_cap_margin        10
+set grt_setup_margin_ps   30
+set grt_hold_margin_ps    8
 set route_end_iteration   64
 # Each flavour fills next to its own cells, since the implant must match
 set fill_cells {}

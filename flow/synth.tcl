@@ -53,6 +53,12 @@ if {$synth_keep_hierarchy} {
 }
 hierarchy -check -top $top_module
 
+# Arrays become one register per element before the memory passes can widen
+# them, so that flip-flops keep the RTL's element names and the netlist can be
+# matched register by register against the RTL
+yosys proc
+memory_map
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

@@ -35,7 +35,7 @@ proc stop {text} {
 
 # The outline is checked on both databases, and the starting utilization on
 # the placed one
-set final_db  build/mrp/6_eco.odb
+set final_db  build/mrp/6_final.odb
 set placed_db build/mrp/3_place.odb
 if {[info exists ::env(OUTLINE_DB)]} {
   set final_db $::env(OUTLINE_DB)

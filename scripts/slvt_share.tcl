@@ -20,7 +20,7 @@ proc verdict {passed text} {
 # Database and bar
 # ----------------------------------------------------------------------------
 
-set database build/mrp/6_eco.odb
+set database build/mrp/6_final.odb
 if {[info exists ::env(SLVT_DB)]} {
   set database $::env(SLVT_DB)
 }

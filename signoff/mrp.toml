@@ -31,9 +31,9 @@ model = ["sim/fakeram7_128x64.v"]
 # Power on the sustained workload; -D power_run=idle gives the idle run
 [vars]
 power_run = "workload"
-# The layout after the ECO round; make reads the routed one before it, with
-# -D layout=6_final, for the round's parasitics
-layout = "6_eco"
+# The routed layout; -D layout=6_eco gives the ECO round's layout, and make
+# passes the one it builds
+layout = "6_final"
 
 [power]
 workload = "test=$power_run"
@@ -59,3 +59,19 @@ scheme = "other"
 from   = ["rst_core_n", "rst_axil_n"]
 modes  = ["shift"]
 reason = "the tester holds both resets inactive while the chains shift, and the second synchronizer stage then takes its scan input"
+
+# Interface bits that the register map leaves out
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are word aligned and the interface ignores the two low address bits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "no writable field lies in byte 3 (JOB_COUNT is 24 bits, JOB_TAG 16, START and ERROR in byte 0), so its data and strobe are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the block answers only OKAY (2'b00) or SLVERR (2'b10), so the low response bit is always 0"

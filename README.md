@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci THREADS=8
 
-It runs `signoff run signoff/mrp.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/mrp.toml --only lock,design,bench,mutants,coverage`, the
 flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, unconnected supplies),
 `signoff run signoff/mrp.toml --early` on the placed database, and the
@@ -73,11 +73,11 @@ floorplan check. The stages can also be run one at a time:
 | `make floorplan` | `build/mrp/2_floorplan.odb`: outline, bank rows, channels, pins, taps, power grid |
 | `make place` | `build/mrp/3_place.odb`: scan flip-flops and chains, placement, repair, reports and picture |
 | `make cts` | `build/mrp/4_cts.odb`: clock tree, SRAM clock taps, setup repair at both corners, hold repair at the fast corner |
-| `make grt` | `build/mrp/5_1_grt.odb`: global routing and repair on its parasitics |
-| `make route` | `build/mrp/5_2_route.odb`: fill and detailed routing |
-| `make final` | `build/mrp/6_final.odb`, `.def`, `.v`: the routed database with instances renamed apart from nets |
-| `make eco` | `build/mrp/6_eco.odb`, `.def`, `.v` and `6_eco.gds`: the ECO round on the sign-off parasitics of `6_final` (port buffers, clock drivers, slew, setup, hold in both modes), routing of the touched nets, fill |
-| `make signoff` | everything above, then `signoff run signoff/mrp.toml` and the own checks |
+| `make grt` | `build/mrp/5_1_grt.odb`: global routing, then on its parasitics clock drivers upsized, slew and capacitance, setup with a margin, hold at both corners in both modes, port buffers |
+| `make route` | `build/mrp/5_2_route.odb`: detailed routing, then fill |
+| `make final` | `build/mrp/6_final.odb`, `.def`, `.v`: the routed database with instances renamed apart from nets; `make build/mrp/6_final.gds` streams its GDS |
+| `make eco` | `build/mrp/6_eco.odb`, `.def`, `.v` and `6_eco.gds`: an ECO round on the sign-off parasitics of `6_final` (port buffers, clock drivers, slew, setup, hold in both modes), routing of the touched nets, fill; judged with `LAYOUT=6_eco` |
+| `make signoff` | everything to the GDS of `6_final` (or of `LAYOUT`), then `signoff run signoff/mrp.toml` on it and the own checks |
 | `make own-checks` | `latency`, `reset-xstate`, `scan-flush`, `slvt-share`, `outline-check` and `idle-power` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets against the placed design |

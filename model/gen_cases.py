@@ -348,6 +348,32 @@ def boundary_job(case, extents, pairs):
     case.add_rows(case.rows(*columns))
 
 
+def order_value(key):
+    # inverse of the total-order key
+    return key & 0x7FFFFFFF if key >> 31 else ~key & 0xFFFFFFFF
+
+
+def key_order_jobs(case):
+    # One two-centroid job for each bit k of the z order key. The keys agree
+    # above k and the larger one sits in slot 0, so the pair compare of the
+    # bounds unit is decided at each bit of its carry chain in turn. A wrong
+    # compare swaps lo and hi, which makes the axis degenerate.
+    for k in range(32):
+        while True:
+            above = int(case.rng.integers(0, 1 << 32)) >> (k + 1) << (k + 1)
+            below = [int(case.rng.integers(0, 1 << k)) if k else 0 for _ in range(2)]
+            high = order_value(above | (1 << k) | below[0])
+            low = order_value(above | below[1])
+            exponents = [(word >> 23) & 0xFF for word in (high, low)]
+            if min(exponents) < 8 or max(exponents) > 246:
+                continue
+            if not model.axis_scale(np.uint32(low), np.uint32(high))[2]:
+                break
+        x = bits(case.rng.uniform(-1.0, 1.0, 2))
+        y = bits(case.rng.uniform(-1.0, 1.0, 2))
+        case.add_rows(case.rows(x, y, [high, low]))
+
+
 def case_degenerate():
     case = CaseBuilder(6)
     rng = case.rng
@@ -427,6 +453,9 @@ def case_degenerate():
     ties += [(int(boundary), False) for boundary in rng.integers(3, 1023, 14)]
     ties += [(int(boundary), True) for boundary in rng.integers(3, 1023, 36)]
     exact_jobs(case, ties)
+
+    # pair order decided at each bit of the z key
+    key_order_jobs(case)
     return case
 
 

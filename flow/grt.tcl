@@ -8,7 +8,7 @@ source flow/repair.tcl
 
 read_physical
 read_libraries
-read_db $build_dir/4_cts.odb
+read_db $build_dir/5_0_clock.odb
 set_parasitics
 set_routing
 dont_use_cells
@@ -39,16 +39,8 @@ report_to grt_timing_before.txt {
 
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
-# Clock drivers first, so that the data repairs see the clock as it will be
-global_route -start_incremental
-set clocks_upsized [upsize_clock_drivers $clock_slew_target_ps]
-join_channel_groups
-legalize
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_clock.rpt
-
 # Slew and capacitance with a margin for detailed routing, whose wires are
 # longer than the global router's estimate
-estimate_parasitics -global_routing
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 join_channel_groups
@@ -87,21 +79,26 @@ check_placement -verbose
 # Reports and database
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-report_to grt_timing.txt {
-  puts "Cells added by repair after global routing: [expr {$cells_after - $cells_before}]"
-  puts "Clock drivers upsized: $clocks_upsized"
-  puts "Input ports given their buffer again: $port_buffers"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_checks -path_delay max -group_path_count 10 -sort_by_slack -corner slow -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -group_path_count 10 -sort_by_slack -corner fast -digits 1
+write_db $build_dir/5_1_grt.odb
+
+# The reports are not worth the stage: a failure here is printed
+if {[catch {
+  estimate_parasitics -global_routing
+  report_to grt_timing.txt {
+    puts "Cells added by repair after global routing: [expr {$cells_after - $cells_before}]"
+    puts "Input ports given their buffer again: $port_buffers"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -corner slow -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -corner fast -digits 1
+  }
+} message]} {
+  puts "Timing reports not written: $message"
 }
 report_to grt_area.txt {report_design_area}
 
-write_db $build_dir/5_1_grt.odb
 save_layout_image $build_dir/reports/grt.png
 
 # Congestion map over the layout; a missing heat map is reported, not fatal

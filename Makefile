@@ -43,7 +43,7 @@ $(eval $(call content_stamp,1_synth,Floorplan,flow/synth.tcl design.json $(RTL_F
 $(eval $(call content_stamp,2_floorplan,Placement,flow/floorplan.tcl flow/channels.tcl $(VIEWS)))
 $(eval $(call content_stamp,3_place,Clock tree,flow/place.tcl flow/scan_swap.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,4_cts,Routing,flow/cts.tcl flow/hold.tcl flow/clock_taps.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
-$(eval $(call content_stamp,5_1_grt,END,flow/grt.tcl flow/clock_upsize.tcl flow/repair.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
+$(eval $(call content_stamp,5_1_grt,END,flow/grt.tcl flow/repair_placed.tcl flow/repair.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,5_2_route,END,flow/route.tcl $(VIEWS)))
 $(eval $(call content_stamp,6_final,END,flow/final.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,6_eco_1_grt,END,flow/eco.tcl flow/repair.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
@@ -88,7 +88,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/4_cts.sha
 	$(call stage,4_hold,HOLD_INPUT=4_2_setup.odb HOLD_OUTPUT=4_cts.odb $(OPENROAD) flow/hold.tcl)
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/5_1_grt.sha
-	$(call stage,5_0_clock,$(OPENROAD) flow/clock_upsize.tcl)
+	$(call stage,5_0_repaired,$(OPENROAD) flow/repair_placed.tcl)
 	$(call stage,5_1_grt,$(OPENROAD) flow/grt.tcl)
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/5_2_route.sha

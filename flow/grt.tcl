@@ -8,7 +8,7 @@ source flow/repair.tcl
 
 read_physical
 read_libraries
-read_db $build_dir/5_0_clock.odb
+read_db $build_dir/5_0_repaired.odb
 set_parasitics
 set_routing
 dont_use_cells
@@ -53,12 +53,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin_ps
 
-# Hold at both corners and in both modes: the SRAM read data misses hold at
-# the slow corner (typical-only SRAM views), and the scan inputs are timed
-# only in mode shift. The tree's hold repair saw the fast corner alone.
-time_hold_in_both_modes
-repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_buffer_percent
-
+# Hold was repaired at both corners in both modes before global routing
 global_route -start_incremental
 set port_buffers [add_port_buffers]
 join_channel_groups

@@ -92,3 +92,50 @@ arrivals (553 to 618 ps at SS) sets the spread of the leads. The queue and
 banks 8 and 9 lead by less than 50 ps at SS because legalisation after the
 taps moved their arrival by a few picoseconds and the nearest net of the
 ungated tree could not be matched more closely than one delay buffer.
+
+3 Run ``cts-4``: the rebuild on the frozen RTL
+----------------------------------------------
+
+Run ``cts-4`` built the tree on the placed database of ``place-3``, which
+came from the synthesis that keeps array register names (flow of commit
+``9585bb6``; RTL ``0248209``). Its first attempt stopped in the SRAM taps::
+
+  Error: cts.tcl, 45 no free-tree net within 40 um of
+  u_clocks.g_bank_gate\[0\].u_bank_gate.u_icg arrives before 304.67 ps
+
+The new placement had put buffer 0's gate farther from the early branches
+of the ungated tree. The tap search now widens its reach to twice and four
+times the 40 um where no nearer net is early enough, and takes the earliest
+net with a note if none is. Buffer 0's gate was tapped within 80 um, the
+others within 40 um, and no delay buffer was needed.
+
+The clock arrivals at the register clock pins after setup repair are below,
+from the stage's own timer with placement parasitics.
+
+=======  ==========  ==========  ==========
+Corner   Minimum     Mean        Maximum
+=======  ==========  ==========  ==========
+SS       515.6 ps    579.9 ps    655.3 ps
+FF       286.1 ps    328.1 ps    559.7 ps
+=======  ==========  ==========  ==========
+
+The SRAM leads over their channel registers are below.
+
+=========================  ==============  ==============
+Macro                      Lead, SS        Lead, FF
+=========================  ==============  ==============
+Bin queue                  42.8 ps         46.5 ps
+Buffer 0, banks 0 to 7     57.0 to 93.1    27.5 to 46.1
+Buffer 1, banks 8 to 15    47.6 to 79.6    45.9 to 65.7
+=========================  ==============  ==============
+
+Hold repair with the fast corner alone found a worst miss of -65.7 ps (TNS
+-58,160 ps) and added 10,422 buffers for +4.8 ps. Setup after the stage was
++0.1 ps at SS. Before global routing, ``flow/repair_placed.tcl`` then upsized
+20 clock drivers whose sinks saw more than 50 ps of slew at SS (the SRAM
+branch buffers from ``BUFx4`` to ``BUFx8``, 11 ``BUFx12`` tree buffers to
+``BUFx16f``, and the queue gate from ``ICGx2`` to ``ICGx3``), and repaired
+hold at both corners in both modes (3,236 buffers, +7.5 ps with an 8 ps
+margin). The hold figures of that step are from a session that loads both
+corners with paths from and to ``axi_clk`` left out, for the reason given in
+section 1.

@@ -49,15 +49,27 @@ high, and no data output.
 The SLVT share counts logic and tie cells (LEF classes CORE, CORE TIEHIGH and
 CORE TIELOW). Macros, taps and fill are in neither the share nor the total.
 
-2 Not yet run
--------------
+2 Results on the routed database
+--------------------------------
 
-The SLVT share and the outline of the final database, the scan flush of the
-final netlist and the idle-power ratio wait for the routed database. The
-idle-power ratio is standard-cell power (clock, sequential and combinational)
-from ``signoff`` power on run ``test=idle`` over the same on ``test=workload``.
+The checks that need the final database ran on run ``route-2`` (RTL
+``0248209``, flow of commit ``6d47444``).
+
+==================  ==============================================================
+Check               Result
+==================  ==============================================================
+``slvt-share``      PASS: 0.70% (788 of 112,358 cells), limit 25%
+``outline``         PASS: die 255.0 um x 209.0 um, 53,295 um2, equal to the frozen
+                    outline; 55.81% of the core after the tree, repairs and hold
+                    buffers
+``scan-flush``      PASS: 16 chains (15 of 1,211 flip-flops, one of 1,206), 19,371
+                    in all, each flushed from two random starts
+``idle-power``      IDLE_POWER_RESULT
+==================  ==============================================================
 
 The scan flush in Verilator has no unknown value, so unknowns are covered only
 by the two random starts. The same testbench passed in Icarus with no unknown
 value on the placed netlist of commit ``20ca490``, but that run takes 22
-minutes and is not part of the make target.
+minutes and is not part of the make target, and it was not run on this
+netlist. The latency and four-state reset checks run on the RTL, which has
+not changed since their results in section 1.

@@ -154,3 +154,110 @@ The hold repair found 3,598 endpoints against sign-off's few hundred,
 because scan_en is free there (every scan input path of mode ``func`` is timed
 as a shift path as well) and the margin is 8 ps; whether this over-repairs is
 judged by the next sign-off run.
+
+4 Run ``grt-2``: repairs moved ahead of detailed routing
+--------------------------------------------------------
+
+A detailed route of this design takes about three hours, and an ECO round
+on the routed database adds another pass of the router over the whole die,
+so the repairs of the ECO round now run before detailed routing, with
+margins for the sign-off extraction. ``flow/repair_placed.tcl`` upsizes the
+clock drivers and repairs hold at both corners in both modes on placement
+parasitics (see ``clock-tree.rst``, section 3), and ``flow/grt.tcl`` then
+routes globally, repairs slew and capacitance with margins of 15% and 10%,
+repairs setup with a margin of 30 ps, and gives input ports their buffer
+again. The ECO round stays for the misses that sign-off finds after routing.
+
+Two orders were tried first. Swapping clock drivers inside the routing
+session stopped the next repair::
+
+  [ERROR EST-0104] inconsistent parasitics state
+
+and hold repair on global-route parasitics, which reroutes every touched net
+incrementally, had not finished its first pass over 3,439 endpoints after 20
+minutes. Both now run in the session before global routing, which took
+163 s.
+
+Run ``grt-2`` (flow of commit ``6d47444``, RTL ``0248209``) took 634 s.
+
+=========================================  ===============================
+Step                                       Result
+=========================================  ===============================
+Slew and capacitance                       31 violations, 50 buffers on
+                                           28 nets, 4 cells resized
+Setup at SS, 30 ps margin                  381 endpoints, 167 cells
+                                           resized (136 to SLVT), 2
+                                           cloned; WNS +30.8 ps, TNS 0
+Input ports given their buffer again       16
+Overflow                                   none (no congestion report)
+Design area                                28,407 um2
+=========================================  ===============================
+
+The two-corner session reports a hold WNS of -223.7 ps, on paths of
+``axi_clk`` for the reason given in the clock-tree record; hold was repaired
+one step before, and sign-off judges it one corner at a time. The wire
+length by layer is below.
+
+=======  ============  ========
+Layer    Length um     Share
+=======  ============  ========
+M2       210,320       24%
+M3       278,939       32%
+M4       154,736       18%
+M5       103,971       12%
+M6       79,740        9%
+M7       20,224        2%
+=======  ============  ========
+
+The congestion picture shows the densest routing in the band's centre, where
+the crossbar meets the channels' ends, and beside the input link's pins on
+the west edge, with no overflow.
+
+5 Run ``route-2``: detailed routing of ``grt-2``
+------------------------------------------------
+
+Run ``route-2`` routed ``grt-2`` at 12 threads, with the fill placed after
+routing. It ended with no marker after 8,627 s (2 h 24 min), against
+2 h 47 min at 14 threads for ``route-1``, and its memory peaked at 42.0 GB
+of the machine's 47 in the second and third iterations. The markers of the
+first iteration are below.
+
+================  =======  =======  =======  =======  =======  =======
+Marker            M2       M3       M4       M5       M6       M7
+================  =======  =======  =======  =======  =======  =======
+eolKeepOut        12,666   1,706    1,293    153      27       6
+Recheck           5,975    4,109    1,198    240      44       1
+Short             4,071    1,273    579      258      115      4
+EOL               2,382    462      284      43       6        2
+Metal spacing     1,074    2,566    778      279      66       4
+================  =======  =======  =======  =======  =======  =======
+
+The markers after each iteration are below. Iterations 0 to 2 used all 12
+threads and took 23, 35 and 26 minutes. From iteration 5 on, the router
+worked on guide and stubborn tiles one at a time, and iteration 5 alone took
+16 minutes.
+
+===========  ==========
+Iteration    Markers
+===========  ==========
+0            43,135
+1            7,041
+2            5,542
+3            218
+4            90
+5            64
+6            40
+7            40
+8            6
+9            4
+10           1
+11           1
+12           0
+===========  ==========
+
+The routed layout has 871,600 um of wire and 1,239,652 vias, and
+``check_antennas`` found no violation (the kit has no antenna rules).
+Filling placed 153,872 fill and decap cells. The final stage took 78 s and
+KLayout streamed the GDS in 13 s. The flow's own extraction gave a setup WNS
+of +5.0 ps at SS and TNS 0, where ``route-1`` had -29.6 ps. Sign-off timing
+on the extracted layout is in ``signoff.rst``.

@@ -13,7 +13,12 @@ slack of ``route-1`` is from the flow's own extraction, not from sign-off.
 ``signoff-1`` gives the sign-off run's worst setup at SS and worst hold over
 both modes and all corners. The ECO runs give the flow's timer on the
 sign-off parasitics of ``route-1`` after repair and before their own
-routing, which neither finished.
+routing, which neither finished. From ``place-3`` on, synthesis keeps the
+array register names and the repairs of the ECO round run before detailed
+routing (flow of commit ``6d47444``). The setup slack of ``grt-2`` is on
+global-route parasitics with a 30 ps repair margin, and its hold is that of
+the repair before global routing, in a session with both corners loaded and
+paths of ``axi_clk`` left out.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -33,4 +38,8 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``signoff-1``          0248209     sign-off   -42.7     -345.7    -90.6  n/a       n/a      n/a       ``signoff.rst``
 ``eco-1``              0248209     ECO        +10.1     0         +8.0   none      stopped  n/a       ``routing.rst``
 ``eco-2``              0248209     ECO grt    +10.1     0         +8.0   none      stopped  n/a       ``routing.rst``
+``place-3``            0248209     placed     +5.0      0         n/a    n/a       n/a      26,473    ``rtl-freeze.rst``
+``cts-4``              0248209     tree       +0.1      0         +4.8   n/a       n/a      27,397    ``clock-tree.rst``
+``grt-2``              0248209     global rt  +30.8     0         +7.5   none      n/a      28,407    ``routing.rst``
+``route-2``            0248209     routed     +5.0      0         n/a    none      0        28,407    ``routing.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

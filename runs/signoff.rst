@@ -92,3 +92,96 @@ constrained, sdc, mutants, goals, and, apart from the stale pending rows,
 placement, macros, grid, routing, antenna (the kit has no antenna rules),
 drc (the deck on 110 of the die's 546 windows), lvs (metal and vias traced to
 the cells' pins; the kit has no LVS deck) and corners.
+
+2 Run ``signoff-2``: the routed database of ``route-2``
+-------------------------------------------------------
+
+``signoff run signoff/mrp.toml -j 12 --record`` with signoff 1.6d on the
+final database of run ``route-2`` (RTL commit ``0248209``, flow of commit
+``6d47444``), the first whole run with a readable netlist. It took 1,181 s
+and wrote its figures to ``runs/signoff.csv``. Verdict::
+
+  SIGNOFF FAIL mrp (not signed off): 18 passed; failed: gatesim, equiv,
+  structure, crossings, power, ir, record; open: rtl, slack, clocks,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The seven failed items failed only on their stale pending rows; their checks
+passed and the rows were removed. Among them, ``gatesim`` ran the bench on
+the synthesized and the final netlist from random starts and from all ones,
+``equiv`` proved the final netlist equal to the synthesized one, and the
+sign-off figures below come from them.
+
+=========================  ===============================================
+Figure                     Value
+=========================  ===============================================
+Power, workload, TT        124.0 mW (SRAM macros 99.2 mW by their stated
+                           figures, internal 45.9, switching 9.8, leakage
+                           2.3 mW)
+Static IR drop             1.55% on VDD, 1.58% on VSS (11.0 mV), at bank 4
+Wire length                871,600 um
+Synthesized cells          94,811
+Cell area                  16,551 um2
+Job rate                   3,305 cycles a job
+=========================  ===============================================
+
+Timing (``slack``), with the tool's lines::
+
+  fail setup/func/SS: -0.020601 ns (at least 0), in_data[215] to
+    u_front.u_in_link.port_beat[215]_reg/D; 3 of 40252 endpoints miss,
+    by 0.03521 ns in all
+  fail hold/func/FF: -0.008586 ns (at least 0),
+    u_front.u_bounds.g_axis[0].pair_high[30]_reg/QN to
+    u_front.u_bounds.g_axis[1].value_1[26]_reg/SI; 93 of 40250 endpoints miss
+  fail hold/shift/SS: -0.055662 ns (at least 0), axil_wstrb[0] to
+    u_regs.w_strb_in[0]_reg/D; 47 of 40266 endpoints miss
+  fail hold/shift/TT: -0.04509 ns, axil_wvalid to u_regs.w_valid_in_reg/D;
+    47 of 40266 endpoints miss
+  fail hold/shift/FF: -0.04329 ns, axil_wvalid to u_regs.w_valid_in_reg/D;
+    141 of 40266 endpoints miss
+
+Against ``signoff-1``, setup went from -42.7 ps on 42 endpoints to -20.6 ps
+on 3, hold in mode ``func`` at SS and TT is met (the SRAM read data was
+-43.7 ps), and the scan inputs no longer miss in mode ``shift``. The misses
+left are of three kinds. The setup misses are input-link ports, whose port
+buffer drives a long wire to its register. The FF hold misses are scan inputs
+of the bounds unit, a few picoseconds short after routing. The shift-mode
+misses are the AXI4-Lite inputs, which mode ``shift`` times against the scan
+clock from the mean register arrival. The flow's hold repair times them
+against ``axi_clk`` and leaves paths of that clock out in its two-corner
+session, so it never saw them.
+
+Electrical and clocks, with the tool's lines::
+
+  fail slew/func/SS: 94 pins over; worst _109927_/A2 0.3711 ns (at most 0.32)
+  fail slew/func/TT: 59 pins over
+  fail slew/func/FF: 87 pins over
+  fail clocks slew/func/TT: 95.389 ps (at most 60),
+    u_regs.pass1_pending_reg/CLK; 16 of 19373 pins over
+
+The same slew figures repeat in mode ``shift``. The clock miss is on a tree
+net whose buffer was already upsized to ``BUFx16f`` before routing and
+drives 11 sinks over a long wire. The data slew misses rose from 36 to 94
+pins although global routing repaired slew with a 15% margin, so the detailed
+router's wires are longer still than that margin allows for.
+
+The ``rtl`` item is described in ``netlist-checks.rst``::
+
+  fail registers: 25 of 19440 registers' next states differ from the RTL:
+    u_front.u_scale.quotient[0], u_front.u_scale.remainder[10], ...
+  note: every difference comes through those registers: rebuild if the RTL
+    changed; if synthesis moved or recoded them, keep their names or list
+    them in [[retimed]] (signoff help logic)
+
+Passed: lock, size, design, bench (15 of 15), coverage, mutants, gatesim,
+equiv, structure, crossings, placement, macros, grid, routing, parasitics,
+power, ir, drc (the deck on 110 of the die's 546 windows; 56,558 markers in
+17 rules that stock blocks break too are not judged), lvs (metal and vias
+traced; the kit has no LVS deck), corners, sdc, constrained, exceptions and
+goals. Figures that touch the SRAMs rest on their typical-only views and
+stated power, so they are estimates.
+
+The ECO round (``make eco``) on this database with these parasitics is the
+next step for the timing, slew and clock misses; it was not run in this
+session, because each pass of the detailed router over the die takes about
+an hour. Its hold repair must first time the AXI4-Lite inputs as mode
+``shift`` does.

@@ -13,42 +13,43 @@ project's own Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/mrp-final.png)
 
-The picture shows run `route-1` (see `runs/runs.rst` and `runs/routing.rst`):
-the routed and filled layout of commit `0248209`, with buffer 0 as the north row of banks, buffer 1 as the
-south row, the bin queue above the south row and the band of logic between
-them.
+The picture shows run `route-2` (see `runs/runs.rst` and `runs/routing.rst`):
+the routed and filled layout of RTL commit `0248209` with the flow of commit
+`6d47444`, with buffer 0 as the north row of banks, buffer 1 as the south row,
+the bin queue above the south row and the band of logic between them.
 
 ## Targets and results
 
 The table gives each target of the block specification with the latest
 measured figure, the commit and run that produced it, and what is still open.
-Nothing is signed off yet. The flow has run to GDS on the current RTL (run
-`route-1`), and the first whole `signoff` run (`signoff-1`, see
-`runs/signoff.rst`) has judged that layout: setup and hold misses of up to
-91 ps, 36 to 40 data pins over the slew limit, clock slew over its limit at
-TT, and every netlist check stopped by an instance that shared a net's name.
-The name clash is fixed in the final stage. The ECO stage (`make eco`) that
-repairs the timing and electrical misses on the routed database is written;
-its first run (`eco-1`) was stopped by the kernel for lack of memory during
-detailed routing, and its second run is recorded in `runs/routing.rst` as
-far as it has gone.
+Nothing is signed off yet. The RTL is frozen at commit `0248209`
+(`runs/rtl-freeze.rst`), on the outline of 255.0 um x 209.0 um (53,295 um2).
+The flow now makes the ECO round's repairs before detailed routing, and the
+whole `signoff` run on the routed layout (`signoff-2`, see
+`runs/signoff.rst`) passes every item but four: setup misses by 20.6 ps on
+three input-link ports, hold by up to 55.7 ps on AXI4-Lite inputs in mode
+`shift` and by 8.6 ps at FF on 93 scan inputs, 94 data pins exceed the slew
+limit and 16 clock pins the clock slew limit, and the `rtl` check finds 25
+registers that differ only through 13 constant registers that synthesis
+removes. The open items are listed in `signoff/pending`; an ECO round on the
+routed database (`make eco`) is the next step for the first three.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | bench `test=workload` through `signoff --only bench`, commit `0248209` | met in RTL simulation; not yet on the final netlist |
-| Setup at SS with OCV, `func` | slack at least 0 | -42.7 ps (42 endpoints, -0.35 ns in all) | `signoff-1` on run `route-1`, commit `0248209` | missed; the ECO stage's setup repair reaches +10.1 ps on the same parasitics, its routing is open |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | -43.7 ps at SS (SRAM read data), -11.9 ps at FF, -90.6 ps in `shift` at SS (scan inputs) | `signoff-1` on run `route-1`, commit `0248209` | missed; repaired in the ECO stage, routing open |
-| Slew and clock slew | 320 ps data, 60 ps clock | 36 to 40 data pins over (worst 352 ps); 28 clock pins at 69.6 ps at TT | `signoff-1` | missed; repaired in the ECO stage, routing open |
-| SLVT share | at most 25% of cells | 0.69% (759 of 109,920 cells) | `make slvt-share` on run `cts-3` | met after the tree; the final netlist is still to come |
+| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-2` (bench on RTL; gatesim on the synthesized and final netlists passed), RTL `0248209` | met |
+| Setup at SS with OCV, `func` | slack at least 0 | -20.6 ps (3 endpoints, -35 ps in all), input-link ports | `signoff-2` on run `route-2`, RTL `0248209`, flow `6d47444` | missed; ECO round next |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | `func`: met at SS and TT, -8.6 ps at FF (93 endpoints); `shift`: -55.7 ps at SS on AXI4-Lite inputs (47) | `signoff-2` on run `route-2` | missed; ECO round next |
+| Slew and clock slew | 320 ps data, 60 ps clock | 94 data pins over at SS (worst 371 ps); 16 clock pins at up to 95.4 ps at TT | `signoff-2` on run `route-2` | missed; ECO round next |
+| SLVT share | at most 25% of cells | 0.70% (788 of 112,358 cells) | `make slvt-share` on run `route-2` | met |
 | Idle power | at most 15% of full-load cell power | not measured | | open: `signoff-1` could not read the netlist for power |
-| Static IR drop | at most 3% per rail | not measured | | open: `signoff-1` could not read the netlist for power |
+| Static IR drop | at most 3% per rail | 1.58% on VSS, 1.55% on VDD (11.0 mV) | `signoff-2` on run `route-2` | met (estimate: SRAM power as stated) |
 | Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency`, commit `0248209` | met |
 | Write latency, farthest bank | at most 4 cycles | 4 cycles (28,821 writes at 3, 4,161 at 4) | `make latency`, commit `0248209` | met |
 | Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate`, commit `0248209` | met |
-| Coverage | 90% of lines and branches | 99.29% of lines, 98.42% of branches | `signoff --only coverage`, commit `0248209` | met |
-| Utilization at placement | 52% | 52.07% with scan and taps | `make outline-check` on run `place-2`, commit `0248209` | met |
-| Aspect ratio | at most 1.3 | 1.22 (255 um x 209 um die) | run `place-2`, commit `0248209` | met |
-| Cells | planned 50,000 | 95,104 at `LANES` = 3 after synthesis, 109,920 after the tree and hold repair | runs `global-l3` and `cts-3` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
+| Coverage | 90% of lines and branches | 99.295% of lines, 98.423% of branches | `signoff-2`, RTL `0248209` with the bench of commit `0ddb179` | met |
+| Utilization at placement | 52% | 52.01% with scan and taps | `make outline-check` on run `place-3` | met |
+| Aspect ratio | at most 1.3 | 1.22 (255 um x 209 um die), frozen | run `route-2` | met |
+| Cells | planned 50,000 | 94,811 after synthesis (`signoff-2`), 112,358 standard cells in the final layout | runs `signoff-2`, `route-2` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
 
 ## Building and testing
 
@@ -90,14 +91,13 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
 takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
-Measured so far: about 35 minutes to placement at 8 threads, 33 for the tree
-and hold repair, 25 for global routing, 2 h 47 min for detailed routing at 14
-threads (46 GB; use at most 8 threads on a 48 GB machine), 3 for the final
-stage, 14 for the sign-off parasitics that the ECO round reads, 13 for the
-ECO repairs and their global routing, and 38 for the whole sign-off run at
-8 threads. The ECO round's detailed routing has not finished yet (its first
-pass over the die takes about an hour at 8 threads), so the total of
-`make signoff` is not measured: by the parts, about 6 to 7 hours.
+Measured for runs `place-3` to `signoff-2`: 2 minutes for synthesis, 15 for
+placement at 8 threads, 12 for the tree and its hold repair, 3 for the clock
+and hold repairs before global routing, 11 for global routing, 2 h 24 min for
+detailed routing at 12 threads (42 GB at the peak; more threads do not fit a
+48 GB machine), 1.5 for the final stage and GDS, and 20 for the whole sign-off
+run at 12 threads, so about 3 h 30 min in all before the own checks. An ECO
+round (`make eco`) adds its own detailed routing, about an hour a pass.
 
 The bench's cases are generated by `python3 model/gen_cases.py` from the
 reference model `model/mrp_model.py`; `python3 model/test_model.py` runs the

@@ -64,7 +64,8 @@ Check               Result
                     buffers
 ``scan-flush``      PASS: 16 chains (15 of 1,211 flip-flops, one of 1,206), 19,371
                     in all, each flushed from two random starts
-``idle-power``      IDLE_POWER_RESULT
+``idle-power``      PASS: 0.777 mW idle against 24.809 mW on the workload of
+                    standard-cell power at TT, 3.13% (limit 15%)
 ==================  ==============================================================
 
 The scan flush in Verilator has no unknown value, so unknowns are covered only
@@ -73,3 +74,11 @@ value on the placed netlist of commit ``20ca490``, but that run takes 22
 minutes and is not part of the make target, and it was not run on this
 netlist. The latency and four-state reset checks run on the RTL, which has
 not changed since their results in section 1.
+
+The power runs behind the idle ratio were ``signoff run --only power`` on
+``test=workload`` and ``test=idle`` (``-D power_run=idle``), each on the
+final netlist with its parasitics. The whole run's own power item had failed
+on a stale pending row, which the script rightly refuses, so both were run
+again once the row was gone. The SRAMs draw 68.2 mW of their stated power
+when idle and 99.2 mW on the workload; that figure is an estimate and is
+not part of the ratio.

@@ -41,7 +41,7 @@ routed database (`make eco`) is the next step for the first three.
 | Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | `func`: met at SS and TT, -8.6 ps at FF (93 endpoints); `shift`: -55.7 ps at SS on AXI4-Lite inputs (47) | `signoff-2` on run `route-2` | missed; ECO round next |
 | Slew and clock slew | 320 ps data, 60 ps clock | 94 data pins over at SS (worst 371 ps); 16 clock pins at up to 95.4 ps at TT | `signoff-2` on run `route-2` | missed; ECO round next |
 | SLVT share | at most 25% of cells | 0.70% (788 of 112,358 cells) | `make slvt-share` on run `route-2` | met |
-| Idle power | at most 15% of full-load cell power | not measured | | open: `signoff-1` could not read the netlist for power |
+| Idle power | at most 15% of full-load cell power | 3.13% (0.78 mW idle, 24.81 mW on the workload, standard cells at TT) | `make idle-power` on `signoff --only power` runs of `route-2` | met |
 | Static IR drop | at most 3% per rail | 1.58% on VSS, 1.55% on VDD (11.0 mV) | `signoff-2` on run `route-2` | met (estimate: SRAM power as stated) |
 | Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency`, commit `0248209` | met |
 | Write latency, farthest bank | at most 4 cycles | 4 cycles (28,821 writes at 3, 4,161 at 4) | `make latency`, commit `0248209` | met |

@@ -1,7 +1,7 @@
 # Heilbronn-MRP block limits, from the block implementation specification
 kind = "block"
 kit = "asap7"
-cells = 100000                       # ceiling: twice the planned 50,000 cells
+cells = 100000                       # planned about 95,000 after first synthesis; held to 1.5 times
 
 [limits]
 ir_drop_pct = 3                      # static drop on each rail
@@ -79,3 +79,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_job_cycles"
 max = 6000
+
+# Outline fixed at RTL freeze: 255.0 um x 209.0 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53295

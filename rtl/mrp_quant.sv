@@ -90,24 +90,26 @@ module mrp_quant
     logic [9:0] integer_bits;
   } rounded_t;
 
-  // Round the product to 24 bits and keep its integer part
+  // Round the product to 24 bits and keep its integer part.
+  // Only the integer bits and the carry out of the rounded significand are
+  // kept, and the sticky bit cannot reach them: it decides a round-up only
+  // when significand[0] is 0, and that increment ends at bit 0. So the round
+  // takes guard & significand[0], and the product's low bits below the guard
+  // are not kept at all.
   function automatic rounded_t round_product(input logic [1:0]  mode,
                                              input logic [25:0] product_high,
-                                             input logic        product_sticky,
                                              input logic [9:0]  exponent_base);
     rounded_t    result;
     logic        top;
     logic [23:0] significand;
     logic        guard;
-    logic        sticky;
     logic [48:0] rounded;
     logic [48:0] exponent;
 
     top         = product_high[25];
     significand = top ? product_high[25:2] : product_high[24:1];
     guard       = top ? product_high[1] : product_high[0];
-    sticky      = top ? (product_high[0] | product_sticky) : product_sticky;
-    rounded     = prefix_add({24'd0, significand}, 48'd0, guard & (sticky | significand[0]));
+    rounded     = prefix_add({24'd0, significand}, 48'd0, guard & significand[0]);
     exponent    = prefix_add({38'd0, exponent_base}, {46'd0, top & rounded[24], top ^ rounded[24]}, 1'b0);
 
     result.mode         = mode;
@@ -258,12 +260,11 @@ module mrp_quant
     sub_norm_t    norm;
     sub_round_t   rounding;
     logic [31:0]  difference;
-    logic [47:0]  sum_row;
-    logic [47:0]  carry_row;
+    logic [47:1]  sum_row;     // bit 0 reaches only the unused low product
+    logic [47:1]  carry_row;   // bit 0 of the carry row is always 0
     logic [9:0]   base_6;
     logic [1:0]   mode_6;
     logic [25:0]  product_high;
-    logic         product_sticky;
     logic [9:0]   base_7;
     logic [1:0]   mode_7;
     rounded_t     rounded;
@@ -373,8 +374,8 @@ module mrp_quant
 
     always_ff @(posedge clk) begin
       if (load[6]) begin
-        sum_row   <= level_6[0];
-        carry_row <= level_6[1];
+        sum_row   <= level_6[0][47:1];
+        carry_row <= level_6[1][47:1];
         base_6    <= base_next[9:0];
         mode_6    <= mode_next;
       end
@@ -383,12 +384,11 @@ module mrp_quant
     // carry-propagate add
     logic [48:0] product;
 
-    assign product = prefix_add(sum_row, carry_row, 1'b0);
+    assign product = prefix_add({sum_row, 1'b0}, {carry_row, 1'b0}, 1'b0);
 
     always_ff @(posedge clk) begin
       if (load[7]) begin
         product_high   <= product[47:22];
-        product_sticky <= product[21:0] != 22'd0;
         base_7         <= base_6;
         mode_7         <= mode_6;
       end
@@ -397,7 +397,7 @@ module mrp_quant
     // round
     always_ff @(posedge clk) begin
       if (load[8])
-        rounded <= round_product(mode_7, product_high, product_sticky, base_7);
+        rounded <= round_product(mode_7, product_high, base_7);
     end
 
     // floor and clamp

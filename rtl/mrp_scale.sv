@@ -46,7 +46,7 @@ module mrp_scale
   logic [31:0] extent;
 
   logic [24:0] remainder;
-  logic [23:0] divisor;
+  logic [22:0] divisor;    // fraction of the divisor; its hidden bit is always 1
   logic [24:0] quotient;
 
   // --------------------------------------------------------------------------
@@ -172,14 +172,14 @@ module mrp_scale
   logic [23:0] difference;
   logic        fits;
 
-  assign trial      = prefix_add({23'd0, remainder}, {23'd0, 1'b1, ~divisor}, 1'b1);
+  assign trial      = prefix_add({23'd0, remainder}, {23'd0, 2'b10, ~divisor}, 1'b1);
   assign difference = trial[23:0];
   assign fits       = trial[25];
 
   always_ff @(posedge clk) begin
     if (state == STATE_CHECK) begin
       remainder <= 25'h100_0000;
-      divisor   <= {1'b1, extent[22:0]};
+      divisor   <= extent[22:0];
       step      <= 5'd24;
     end else if (state == STATE_DIVIDE) begin
       remainder <= {fits ? difference : remainder[23:0], 1'b0};

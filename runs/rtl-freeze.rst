@@ -29,3 +29,35 @@ Utilization at placement          52.01% (target 52% +- 2)
 
 The figures are from ``make outline-check`` on the placed database of run
 ``place-3``.
+
+Change after freeze: constant and dead register bits
+----------------------------------------------------
+
+The ``rtl`` item of run ``signoff-2`` found 25 registers of the scale step
+whose next state it could not prove equal to the RTL. All of them came
+through 13 RTL registers that synthesis removes and the item's own reading of
+the RTL keeps:
+
+==========================================  ==================================
+Register                                    Why synthesis removes it
+==========================================  ==================================
+``u_scale.divisor[23]``                     always 1, the divisor's hidden bit
+``g_channel[*].product_sticky`` (6)         reaches no output
+``g_channel[*].sum_row[0]`` (6)             feeds only ``product_sticky``
+==========================================  ==================================
+
+The quantizer keeps only the integer bits of the rounded product and the
+carry out of its significand. The sticky bit decides a round-up only when
+bit 0 of the significand is 0, and that increment then stops at bit 0, so it
+can never reach the kept bits. Bit 0 of the sum row feeds only the low product
+bits that make up the sticky bit, since bit 0 of the carry row is always 0.
+
+The RTL now holds the divisor's fraction alone and rounds on the guard bit
+and bit 0 of the significand. The outputs are unchanged, so the model and the
+test cases are too. On the changed RTL, ``bench`` (15 runs), ``coverage``
+(lines 99.294%, branches 98.419%) and ``mutants`` (27 of 30 caught, 19 of 20
+control mutants) pass. The survivors are 3, 12 and 27 as before and 107,
+which is survivor 106 of the earlier numbering (the stage-6 load of a
+quantizer channel forced every cycle). Synthesis of the changed RTL keeps
+``divisor[22:1]``; ``divisor[0]`` and ``remainder[0]`` are removed as before
+and were never reported, since the item's reading removes them too.

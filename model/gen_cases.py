@@ -81,6 +81,11 @@ class CaseBuilder:
         beats[-1] = model.Beat(last.keep, 1, last.slots)
         return beats
 
+    def shifted_beats(self, rows, trailing=0):
+        # one centroid in the first beat, so that a chunk ends in slot 0
+        head = model.Beat(0b01, 0, (rows[0], self.empty_slot()))
+        return [head] + self.full_beats(rows[1:], trailing)
+
     def random_beats(self, rows):
         beats = []
         index = 0
@@ -471,6 +476,10 @@ def case_spill():
 
     # one record beyond a chunk, spilled alone
     case.add_rows(case.uniform(2049, (-2.0, -2.0, -2.0), (2.0, 2.0, 2.0)))
+
+    # the beat that completes the first chunk also carries the record beyond it
+    rows = case.uniform(2049, (-2.0, -2.0, -2.0), (2.0, 2.0, 2.0))
+    case.add(2049, rows, case.shifted_beats(rows), case.shifted_beats(rows))
     return case
 
 
@@ -529,18 +538,13 @@ def case_errors():
     case.add(2100, rows, case.full_beats(rows[:2100]), case.full_beats(rows))
     good()
 
-    def shifted(rows, trailing=0):
-        # one centroid in the first beat, so that a chunk ends in slot 0
-        head = model.Beat(0b01, 0, (rows[0], case.empty_slot()))
-        return [head] + case.full_beats(rows[1:], trailing)
-
     # pass 2 ends on the beat that completes the first chunk
     rows = sample(2300)
     case.add(2300, rows, case.full_beats(rows), case.full_beats(rows[:2048]))
 
     # pass 2 ends one centroid into the second chunk, on the same beat
     rows = sample(2200)
-    case.add(2200, rows, shifted(rows), shifted(rows[:2049]))
+    case.add(2200, rows, case.shifted_beats(rows), case.shifted_beats(rows[:2049]))
     good()
 
     # pass 2 short after a complete chunk, with an empty in_last beat
@@ -549,7 +553,7 @@ def case_errors():
 
     # pass 2 long by one in the beat that completes a one-chunk job
     rows = sample(2049)
-    case.add(2048, rows, shifted(rows[:2048]), shifted(rows))
+    case.add(2048, rows, case.shifted_beats(rows[:2048]), case.shifted_beats(rows))
     good()
 
     # pass 2 long by whole beats after two complete chunks
@@ -558,7 +562,7 @@ def case_errors():
 
     # pass 1 long, pass 2 of a spill job discarded in full
     rows = sample(2101)
-    case.add(2100, rows, shifted(rows), shifted(rows[:2100], 2))
+    case.add(2100, rows, case.shifted_beats(rows), case.shifted_beats(rows[:2100], 2))
     good()
 
     # correct passes that end on empty beats after the last centroid

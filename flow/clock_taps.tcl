@@ -296,3 +296,80 @@ proc report_macro_clocks {lead} {
   }
   puts "Target lead at the slow corner: $lead ps"
 }
+
+# ----------------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------------
+
+# Sinks of one leaf, cut in halves across their longer side until each group
+# fits the cluster diameter
+proc sink_groups {sinks diameter} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || max($width, $height) <= $diameter} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $diameter] \
+                 [sink_groups [lrange $sorted $half end] $diameter]]
+}
+
+# The tree builder stops short of clustering on a small gated net, so a leaf
+# can drive registers across half the die. Each leaf net whose driver and
+# register sinks span more than the wire bound has its sinks split into
+# groups of the cluster diameter, each driven by a buffer at its centre. The
+# builder's dummy loads go with the nearest group.
+proc split_wide_leaves {diameter wire_bound buffer} {
+  set block [ord::get_db_block]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set others 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {([is_register $inst] && [[$iterm getMTerm] getName] eq "CLK") || [string match clkload* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      } else {
+        incr others
+      }
+    }
+    if {$driver eq "" || $others || [llength $sinks] < 2} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set xs [concat $driver_x [lmap sink $sinks {lindex $sink 1}]]
+    set ys [concat $driver_y [lmap sink $sinks {lindex $sink 2}]]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [dbu $wire_bound]} continue
+    set groups [sink_groups $sinks [dbu $diameter]]
+    if {[llength $groups] < 2} continue
+    set index 0
+    foreach group $groups {
+      set x [expr {round([mean [lmap sink $group {lindex $sink 1}]])}]
+      set y [expr {round([mean [lmap sink $group {lindex $sink 2}]])}]
+      set name "[$net getName]_split_$index"
+      set leaf [odb::dbNet_create $block $name]
+      $leaf setSigType CLOCK
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      place_buffer ${name}_buffer $buffer $net $leaf $x $y
+      incr index
+      incr added
+    }
+    puts [format "Clock leaf %s: %d sinks over %.1f um split into %d groups" [$net getName] [llength $sinks] [microns $span] [llength $groups]]
+    incr split
+  }
+  puts "Clock leaves split: $split, buffers added: $added"
+  return $added
+}

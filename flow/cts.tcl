@@ -12,6 +12,7 @@ read_db $build_dir/3_place.odb
 set_parasitics
 set_routing
 dont_use_cells
+set_max_fanout $max_fanout [current_design]
 read_sdc $flow_sdc
 
 # ----------------------------------------------------------------------------
@@ -30,8 +31,10 @@ set macro_clock_nets [detach_macro_clocks]
 delete_generated_clock [get_clocks axi_clk]
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
+split_wide_leaves $clock_cluster_diameter $clock_leaf_wire_bound $clock_leaf_buffer
 
 # Clock buffers that CTS put in a bank channel stay there
 join_channel_groups

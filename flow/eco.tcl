@@ -27,6 +27,7 @@ read_db $build_dir/6_final.odb
 set_parasitics
 set_routing
 dont_use_cells
+set_max_fanout $max_fanout [current_design]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 

@@ -133,40 +133,52 @@ dict for {key box} $channels {
 # Pins
 # ----------------------------------------------------------------------------
 
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
 # The clock enters at the centre of the south edge, where the tree's root is
 set centre_x [expr {($core_left + $core_right) / 2}]
 set clock_pin_layer [lindex $pin_layers_vertical 0]
 place_pin -pin_name clk -layer $clock_pin_layer -location [list $centre_x 0] -pin_size {0.048 0.2} -force_to_die_boundary
 
-# West and east pins span the band between the bank rows; north and south
-# pins sit at the centre and leave over the macros on M5 and M7
-set band_low  [expr {$core_bottom + $bank_height + 1.0}]
-set band_high [expr {$core_top - $bank_height - 1.0}]
-foreach {edge patterns span} $pin_groups {
-  set names [ports_matching $patterns]
-  set names [lsearch -all -inline -not -exact $names clk]
-  if {$span eq "band"} {
-    set range [format "%.3f-%.3f" $band_low $band_high]
-  } else {
-    set range [format "%.3f-%.3f" [expr {$centre_x + [lindex $span 0]}] [expr {$centre_x + [lindex $span 1]}]]
+# Every other pin by the written plan, each centred on a track of its layer
+set die_box [[ord::get_db_block] getDieArea]
+set planned {}
+foreach {edge layer kind low high items} $pin_plan {
+  set names [pin_plan_names $items]
+  lassign [pin_plan_span $edge $kind $low $high] start end
+  set pitch [expr {($end - $start) / [llength $names]}]
+  set grid  [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+  set origin [lindex $tracks 0]
+  set step   [expr {[lindex $tracks 1] - $origin}]
+  set width  [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set index 0
+  foreach name $names {
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      error "pin plan names $name, which is no port"
+    }
+    set along [dbu [expr {$start + ($index + 0.5) * $pitch}]]
+    set along [microns [expr {$origin + round(double($along - $origin) / $step) * $step}]]
+    switch $edge {
+      west  {set location [list 0 $along];                              set size [list $pin_length $width]}
+      east  {set location [list [microns [$die_box xMax]] $along];      set size [list $pin_length $width]}
+      south {set location [list $along 0];                              set size [list $width $pin_length]}
+      north {set location [list $along [microns [$die_box yMax]]];      set size [list $width $pin_length]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    lappend planned $name
+    incr index
   }
-  set side [dict get {west left east right north top south bottom} $edge]
-  set_io_pin_constraint -pin_names $names -region $side:$range
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+set unplanned {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {$name ni $planned && $name ne "clk" && [$bterm getSigType] ni {POWER GROUND}} {
+    lappend unplanned $name
+  }
+}
+if {[llength $unplanned]} {
+  error "[llength $unplanned] ports have no place in the pin plan: [lrange $unplanned 0 9]"
+}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -8,10 +8,14 @@ source flow/repair.tcl
 
 read_physical
 read_libraries
-read_db $build_dir/5_0_repaired.odb
+read_db $build_dir/5_0_held.odb
 set_parasitics
 set_routing
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 dont_use_cells
+set_max_fanout $max_fanout [current_design]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 

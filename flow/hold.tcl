@@ -1,5 +1,5 @@
 # ============================================================================
-# hold.tcl  Hold repair with the fast corner alone
+# hold.tcl  Hold repair in one mode at one corner
 # ============================================================================
 
 source flow/views.tcl
@@ -7,23 +7,29 @@ source flow/channels.tcl
 
 set hold_input  $::env(HOLD_INPUT)
 set hold_output $::env(HOLD_OUTPUT)
+set hold_mode   [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
+set hold_corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast"}]
+set hold_margin [set [expr {[info exists ::env(HOLD_MARGIN_VAR)] ? $::env(HOLD_MARGIN_VAR) : "hold_margin_ps"}]]
 
 # One corner, as sign-off times it, so that a generated clock takes this
 # corner's latency up to its gate
 read_physical
-define_corners fast
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+define_corners $hold_corner
+foreach lib [set ${hold_corner}_libs] {
+  read_liberty -corner $hold_corner $lib
 }
 read_db $build_dir/$hold_input
 set_parasitics
 set_routing
 dont_use_cells
-set ::clock_tree_built 1
-read_sdc $flow_sdc
 
-# Shift paths get hold repair too: scan_en is left free here, and sign-off
-# holds it in each mode
+set ::clock_tree_built 1
+read_sdc [expr {$hold_mode eq "shift" ? $shift_sdc : $flow_sdc}]
+
+# scan_en is left free in both modes. In mode func the shift paths then get
+# hold repair too. In mode shift a clock gate whose test enable is held at 1
+# passes no edge here, so the registers behind the gates would go untimed,
+# while sign-off times them.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
@@ -32,7 +38,7 @@ report_to hold_before_[file rootname $hold_output].txt {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
 }
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set cells_after [llength [[ord::get_db_block] getInsts]]
 join_channel_groups
 legalize

@@ -12,6 +12,7 @@ read_db $build_dir/2_floorplan.odb
 set_parasitics
 set_routing
 dont_use_cells
+set_max_fanout $max_fanout [current_design]
 
 # A name in the constraints that matches nothing stops the flow
 set sdc_text [capture {read_sdc $flow_sdc}]
@@ -36,12 +37,63 @@ insert_buffer -net [get_nets [[port_net scan_en] getName]] -buffer_cell [lindex 
   -buffer_name scan_en_buffer -net_name scan_en_buffered
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Each link port's register, and the buffer and inverter between them, is
+# set in a row beside its pin, so that the evenly pitched pins give evenly
+# spread registers. Ports that reach more than one register are left to the
+# placer.
+proc place_port_registers {} {
+  global pin_plan
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set gap   [dbu 0.3]
+  set moved 0
+  foreach {edge layer kind low high items} $pin_plan {
+    if {$edge ni {west east}} continue
+    foreach name [pin_plan_names $items] {
+      set bterm [$block findBTerm $name]
+      set net   [$bterm getNet]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set cells [cells_ahead $net 1]
+      } else {
+        set cells [cells_behind $net 2]
+      }
+      set registers 0
+      foreach inst $cells {
+        incr registers [is_register $inst]
+      }
+      if {$registers != 1} continue
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x [expr {$edge eq "west" ? [$core xMin] + $gap : [$core xMax] - $gap}]
+      foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        if {$edge eq "east"} {
+          set x [expr {$x - $width}]
+        }
+        $inst setLocation $x $y
+        incr moved
+        if {$edge eq "west"} {
+          set x [expr {$x + $width + $gap}]
+        } else {
+          set x [expr {$x - $gap}]
+        }
+      }
+    }
+  }
+  puts "Port registers: $moved cells set beside their pins"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 # Routability-driven placement inflated the cells by up to 100% around the
 # channels and then diverged (GPL-0307), so congestion is left to the router
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
+place_port_registers
 
 # Chains and the scan enable tree follow the placement, so their wires join
 # neighbours
@@ -57,7 +109,9 @@ if {[info exists ::env(TIMING_DRIVEN)]} {
 if {$timing_driven} {
   global_placement -timing_driven -skip_initial_place \
     -density $place_density -pad_left $place_padding -pad_right $place_padding
+  place_port_registers
 }
+
 # Global placement lets a few other cells into the fenced channels, which
 # legalisation moves out
 join_channel_groups

@@ -121,6 +121,22 @@ set pin_groups {
   south {clk rst_core_n rst_axil_n scan_en scan_*}  {-10 10}
 }
 
+# Pin order handed to the neighbours. Each segment is evenly pitched and runs
+# south to north on the west and east edges, west to east on the others. A
+# band segment is given as fractions of the band between the bank rows, an
+# edge segment in um from the centre; the clock sits at the south centre.
+set pin_plan {
+  west  M4  band    0.00  1.00  {in_data[0:127] in_valid in_ready in_keep[0:1] in_last in_data[128:255]}
+  east  M4  band    0.00  0.33  {desc_data[0:31] desc_valid desc_ready desc_data[32:63]}
+  east  M4  band    0.38  1.00  {out_data[0:63] out_valid out_ready out_keep[0:1] out_last out_spill out_data[64:127]}
+  north M5  centre -16.0 16.0   {axil_awvalid axil_awready axil_awaddr[0:7] axil_wvalid axil_wready axil_wdata[0:31]
+                                 axil_wstrb[0:3] axil_bvalid axil_bready axil_bresp[0:1] axil_arvalid axil_arready
+                                 axil_araddr[0:7] axil_rvalid axil_rready axil_rdata[0:31] axil_rresp[0:1] axil_phase}
+  south M5  centre -10.0 -0.5   {scan_in[0:15] rst_core_n rst_axil_n}
+  south M5  centre  0.5  10.0   {scan_en scan_out[0:15]}
+}
+set pin_length 0.1
+
 set tap_cell     TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -157,6 +173,7 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # ----------------------------------------------------------------------------
 
 set flow_sdc      constraints/mrp_func.sdc
+set shift_sdc     constraints/mrp_shift.sdc
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
 set clock_wire_layer M5
@@ -171,12 +188,30 @@ set scan_enable_fanout  24
 set scan_enable_buffer  BUFx4_ASAP7_75t_L
 set setup_margin_ps     0
 
+# Repair splits nets above 32 loads. On route-2 the 94 slew misses sat on
+# four select nets of the crossbar with 62 to 117 loads each, driven by one
+# BUFx5 to BUFx10 within 20 um, which passed at global routing and grew
+# past the limit once routed
+set max_fanout          32
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Leaf clusters of at most 12 sinks within 30 um. In route-2 a leaf of the
+# free-running register clock drove 11 sinks over a long wire, 95 ps of slew
+# at TT against the 60 ps limit, with a BUFx16f driver
+set clock_cluster_size      12
+set clock_cluster_diameter  30
+
+# The builder stops dividing a net at 15 sinks a leaf and leaves small nets
+# unclustered (the 22 free-running registers of clk_regs sat on two leaves
+# 65 um x 94 um and 45 um x 82 um across). A leaf whose driver and sinks span
+# more than the wire bound is split into groups of the cluster diameter.
+set clock_leaf_wire_bound   80
+set clock_leaf_buffer       BUFx4_ASAP7_75t_L
 set sram_branch_root    BUFx12_ASAP7_75t_L
 set sram_branch_buffer  BUFx4_ASAP7_75t_L
 set sram_clock_lead_ps  50
@@ -193,13 +228,26 @@ set hold_buffer_percent 20
 # ----------------------------------------------------------------------------
 
 set congestion_iterations 100
+
+# Route-2's first detailed-routing pass left 43,135 markers, 26,168 of them
+# on M2 (eolKeepOut, shorts and rechecks), and took 2 h 20 min at 12
+# threads. Global routing gives M2 and M3 less capacity than the upper
+# layers, so more of the signal wiring leaves the cell rows' pin layers.
+set grt_layer_adjustments {M2 0.45 M3 0.35}
 # Repair after global routing, with margins for the sign-off extraction of
-# the routed layout; slew and capacitance margins in percent
+# the routed layout; slew and capacitance margins in percent. On route-2 the
+# slew of the 94 pins that missed the limit grew by 9% to 52% (median 39%)
+# from the global-route estimate to the extracted layout, so the slew margin
+# is 52%
 set clock_slew_target_ps  50
-set grt_slew_margin       15
+set grt_slew_margin       52
 set grt_cap_margin        10
 set grt_setup_margin_ps   30
-set grt_hold_margin_ps    8
+set grt_hold_margin_ps    20
+# The hold margin ahead of global routing covers the placement estimate's
+# optimism. On route-2 the estimate stood above the extracted fast-corner
+# slack by up to 19.4 ps at endpoints under 10 ps (15.4 ps at the 99th
+# percentile), so 20 ps
 set route_end_iteration   64
 # Each flavour fills next to its own cells, since the implant must match
 set fill_cells {}

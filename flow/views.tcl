@@ -146,3 +146,35 @@ proc legalize {} {
     detailed_placement -max_displacement $legal_reach
   }
 }
+
+# Port names of a pin-plan segment, with bus ranges written out in order
+proc pin_plan_names {items} {
+  set names {}
+  foreach item $items {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> bus first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend names "$bus\[$bit\]"
+      }
+    } else {
+      lappend names $item
+    }
+  }
+  return $names
+}
+
+# Span of a pin-plan segment along its edge, in um
+proc pin_plan_span {edge kind low high} {
+  global bank_master
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  if {$kind eq "band"} {
+    set bank_height [microns [[[ord::get_db] findMaster $bank_master] getHeight]]
+    set band_low    [expr {[microns [$core yMin]] + $bank_height + 1.0}]
+    set band_high   [expr {[microns [$core yMax]] - $bank_height - 1.0}]
+    set length    [expr {$band_high - $band_low}]
+    return [list [expr {$band_low + $low * $length}] [expr {$band_low + $high * $length}]]
+  }
+  set centre [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
+  return [list [expr {$centre + $low}] [expr {$centre + $high}]]
+}

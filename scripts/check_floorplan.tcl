@@ -203,6 +203,36 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {![llength $wrong]}] pins/sides "$checked pin shapes, [llength $wrong] off their edge, span or layer [lrange $wrong 0 3]"
 
+# Pin plan: each segment's ports on their edge and layer, in the written
+# order, at an even pitch to within one track
+foreach {edge layer kind low high items} $pin_plan {
+  set names [pin_plan_names $items]
+  lassign [pin_plan_span $edge $kind $low $high] start end
+  set pitch [expr {($end - $start) / [llength $names]}]
+  set track [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  set segment "pins/plan/$edge/[lindex $names 0]"
+  set problems {}
+  set previous ""
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend problems "$name missing"
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set along [microns [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]]
+    if {[edge_of $box $die] ne $edge || [[$box getTechLayer] getName] ne $layer} {
+      lappend problems "$name on [edge_of $box $die] [[$box getTechLayer] getName]"
+    }
+    if {$previous ne "" && abs($along - $previous - $pitch) > $track} {
+      lappend problems [format "%s at %.3f um, %.3f um after the one before (pitch %.3f)" $name $along [expr {$along - $previous}] $pitch]
+    }
+    set previous $along
+  }
+  result [expr {![llength $problems]}] $segment \
+    [format "%d pins on %s at %.3f um pitch, %d out of order, edge or layer %s" [llength $names] $layer $pitch [llength $problems] [lrange $problems 0 2]]
+}
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------

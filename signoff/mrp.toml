@@ -75,3 +75,8 @@ reason = "no writable field lies in byte 3 (JOB_COUNT is 24 bits, JOB_TAG 16, ST
 what   = "constant_output"
 names  = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the block answers only OKAY (2'b00) or SLVERR (2'b10), so the low response bit is always 0"
+
+# Pin order for the neighbours, committed and rebuilt by make views
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built     = "build/mrp/views/pin_order.csv"

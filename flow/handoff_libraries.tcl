@@ -1,0 +1,40 @@
+# ============================================================================
+# handoff_libraries.tcl  Kit Liberty of one corner for the views
+# ============================================================================
+
+# The kit's clock gates pass the falling clock edge only under the condition
+# that an enable is high, and OpenSTA then stops the clock at every gate whose
+# enable is held at 1, as scan_en holds the test enables in mode shift. The
+# view sessions read copies of the sequential libraries without that
+# condition, so every register is clocked, as at sign-off. Each session
+# writes them to a folder of its own.
+proc corner_libraries {corner folder} {
+  global cell_flavours macro_libs
+  set kit {}
+  foreach flavour $cell_flavours {
+    set kit [concat $kit [kit_libs $flavour $corner]]
+  }
+  set kit [concat $kit [kit_libs R $corner {INVBUF SEQ}]]
+
+  file mkdir $folder
+  set libraries {}
+  foreach library $kit {
+    if {![string match *_SEQ_* [file tail $library]]} {
+      lappend libraries $library
+      continue
+    }
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    set pattern {(\n\s*timing \(\) \{[^{}]*timing_type : combinational[^{}]*)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+    if {[regsub -all $pattern $text {\1} text] == 0} {
+      error "no conditional clock-gate arc in $library"
+    }
+    set copy $folder/[file tail $library]
+    set handle [open $copy w]
+    puts -nonewline $handle $text
+    close $handle
+    lappend libraries $copy
+  }
+  return [concat $libraries $macro_libs]
+}

@@ -1,0 +1,83 @@
+# ============================================================================
+# views.mk  Hand-off views of the routed block
+# ============================================================================
+
+THREADS   ?= 4
+BUILD_DIR ?= build/mrp
+LAYOUT    ?= 6_final
+
+VIEWS_DIR    := $(BUILD_DIR)/views
+HANDOFF_DB   := $(BUILD_DIR)/$(LAYOUT).odb
+SIGNOFF_SPEF ?= build/signoff/mrp/parasitics
+VIEW_ROAD    := openroad -exit -no_init -threads $(THREADS)
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+
+VIEW_FILES := $(VIEWS_DIR)/mrp.lef $(VIEWS_DIR)/mrp.v $(VIEWS_DIR)/mrp_physical.v \
+              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/mrp_$(mode).sdc) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mrp_$(corner).lib $(VIEWS_DIR)/mrp_$(corner).spef) \
+              $(VIEWS_DIR)/mrp.gds $(VIEWS_DIR)/pin_order.csv
+
+export BUILD_DIR THREADS
+
+# The Makefile's stage log and time, for a run of this file alone
+ifeq ($(origin stage),undefined)
+LOGS ?= $(BUILD_DIR)/logs
+define stage
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$(1).log; exit $$status; fi
+endef
+endif
+
+.PHONY: views check-views
+
+views: $(HANDOFF_DB) $(BUILD_DIR)/$(LAYOUT).gds $(VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# Views from the database
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/mrp.lef $(VIEWS_DIR)/mrp.v $(VIEWS_DIR)/mrp_physical.v &: $(HANDOFF_DB) flow/handoff.tcl
+	$(call stage,views_abstract,HANDOFF_DB=$(HANDOFF_DB) $(VIEW_ROAD) flow/handoff.tcl)
+
+$(VIEWS_DIR)/pin_order.csv: $(HANDOFF_DB) scripts/pin_order.tcl
+	$(call stage,views_pin_order,PIN_ORDER_DB=$(HANDOFF_DB) PIN_ORDER_CSV=$@ $(VIEW_ROAD) scripts/pin_order.tcl)
+
+# The committed pin order is compared with this one in the sign-off run
+signoff: $(VIEWS_DIR)/pin_order.csv
+
+$(VIEWS_DIR)/mrp.gds: $(BUILD_DIR)/$(LAYOUT).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Views on the sign-off parasitics
+# ----------------------------------------------------------------------------
+
+$(SIGNOFF_SPEF)/%.spef:
+	@echo "No sign-off parasitics $@: run make signoff first"; exit 1
+
+$(VIEWS_DIR)/mrp_%.spef: $(SIGNOFF_SPEF)/%.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/mrp_%.sdc: $(HANDOFF_DB) constraints/mrp_%.sdc flow/handoff_sdc.tcl flow/handoff_libraries.tcl \
+                         $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
+	$(call stage,views_sdc_$*,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_MODE=$* HANDOFF_SPEF_DIR=$(SIGNOFF_SPEF) \
+	  $(VIEW_ROAD) flow/handoff_sdc.tcl)
+
+# Each corner in a session of its own
+$(VIEWS_DIR)/mrp_%.lib: $(HANDOFF_DB) $(SIGNOFF_SPEF)/%.spef constraints/mrp_func.sdc flow/handoff_model.tcl \
+                         flow/handoff_libraries.tcl
+	$(call stage,views_model_$*,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$* HANDOFF_SPEF=$(SIGNOFF_SPEF)/$*.spef \
+	  $(VIEW_ROAD) flow/handoff_model.tcl)
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(BUILD_DIR)/$(LAYOUT).def

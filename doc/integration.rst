@@ -6,17 +6,19 @@ Heilbronn-MRP Integration Notes
 ========
 
 Heilbronn-MRP is a hard block of 255.0 um x 209.0 um in ASAP7, implemented
-flat as level ``mrp`` with top module ``mrp`` and closed at 1.0 GHz at SS
-(0.63 V, 100 C). It holds 17 SRAM macros and about 112,000 standard cells
+flat as level ``mrp`` with top module ``mrp`` for 1.0 GHz at SS (0.63 V,
+100 C). It holds 17 SRAM macros and about 112,000 standard cells
 after layout. It has one clock port, two asynchronous reset inputs, 16 scan
 chains and 596 signal ports on its four edges, and it takes its supply on M9
 straps over the whole block. The ports and registers are specified in the
 interface specification, and the function in the block specification.
 
-The block is not signed off. The figures below come from the routed run
-``route-2`` and the whole sign-off run ``signoff-2`` on it, and the items still
-open are listed in section 10. Pin positions, latencies and arc values will
-change with the next routed run, and the views must be rebuilt from it.
+The block is not signed off. The pin plan (section 3) holds from run
+``place-4`` on, and the power, IR drop and open items are those of the whole
+sign-off run ``signoff-3`` on run ``route-3``. The clock latencies and the
+arc values were read from views built on the earlier run ``route-2`` and
+will change when the views are rebuilt from ``route-3`` or its ECO round,
+which was not done yet.
 Figures that rest on the typical-only SRAM models (``fakeram_256x64`` and
 ``fakeram7_128x64``) are estimates and are marked so.
 
@@ -119,24 +121,32 @@ extraction rules.
 3.1 Edges and interfaces
 ------------------------
 
-Every signal pin is placed on an edge of the die, with its shape reaching
-0.069 um to 0.2 um into the block. The pins of run ``route-2`` are listed
-below by edge and interface. Positions are in um along the edge, from the
-south-west corner.
+Every signal pin is placed on an edge of the die by the written pin plan of
+the flow settings: each interface is bit-ordered and evenly pitched over its
+segment of the edge, and each pin is centred on a track of its layer. The
+plan is fixed at the floorplan, so the table below holds for every run from
+``place-4`` on. Positions are in um along the edge, from the south-west
+corner.
 
-=====  ========================================  ====  ======  ===========  ======
-Edge   Interface                                 Pins  Layers  Span (um)    Order
-=====  ========================================  ====  ======  ===========  ======
-West   Input link (``in_*``)                     261   M4, M6  85.5-110.9   1-261
-North  AXI4-Lite (``axil_*``)                    99    M5, M7  122.1-143.5  1-99
-East   Descriptor link (``desc_*``)              66    M6      96.5-104.8   1-66
-East   Output link (``out_*``)                   134   M6      104.9-121.9  67-200
-South  ``scan_in``                               16    M5      117.6-119.0  1-16
-South  Clock, resets, ``scan_en``, ``scan_out``  20    M5, M7  126.3-128.6  17-36
-=====  ========================================  ====  ======  ===========  ======
+=====  ========================================  ====  =====  =============  ======  =======
+Edge   Interface                                 Pins  Layer  Span (um)      Pitch   Order
+=====  ========================================  ====  =====  =============  ======  =======
+West   Input link (``in_*``)                     261   M4     45.4-162.0     0.448   1-261
+North  AXI4-Lite and ``axil_phase``              99    M5     111.7-143.3    0.323   1-99
+East   Descriptor link (``desc_*``)              66    M4     45.5-83.5      0.585   1-66
+East   Output link (``out_*``)                   134   M4     89.9-161.9     0.542   67-200
+South  ``scan_in``, resets                       18    M5     117.8-126.7    0.528   1-18
+South  ``scan_en``, ``scan_out``                 17    M5     128.3-137.2    0.559   20-36
+=====  ========================================  ====  =====  =============  ======  =======
 
 The clock pin sits at x = 127.5 um on the south edge, on M5, below the root
-of the block's clock tree.
+of the block's clock tree (order 19 of the south edge). Within the input
+link the order is ``in_data[0]`` to ``in_data[127]``, then ``in_valid``,
+``in_ready``, ``in_keep[0:1]`` and ``in_last``, then ``in_data[128]`` to
+``in_data[255]``. The output and descriptor links follow the same pattern
+around their handshake pins, and the AXI4-Lite pins run by channel (write
+address, write data, write response, read address, read data) and end with
+``axil_phase``.
 
 3.2 Pin order table
 -------------------
@@ -261,7 +271,7 @@ or together. The edges are derived in the block specification, section 11.
 
 The block has 16 scan chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and ``scan_en`` at 1 selects the scan inputs and opens every
-clock gate. The chains of run ``route-2`` hold 19,371 flip-flops, 15 chains of
+clock gate. The chains of run ``route-3`` hold 19,371 flip-flops, 15 chains of
 1,211 and one of 1,206. They shift at 100 MHz with 2.0 ns of budget at every
 port each way. Both reset inputs must be held high while the chains shift.
 The ASAP7 scan flip-flop has only an inverted output, so each stage inverts
@@ -337,14 +347,13 @@ Inside the block the M9 straps feed an M8 and M7 mesh, M5 and M6 straps over
 the band and the banks, and the M1 and M2 rails. The top must join every
 strap on M9, with straps that overlap them at the same x and width.
 
-The static IR drop of ``signoff-2`` was 1.58% on VSS and 1.55% on VDD (11.0
+The static IR drop of ``signoff-3`` was 1.58% on VSS and 1.54% on VDD (11.0
 mV), from the block's M9 straps to the cell and macro pins, with each
 ``fakeram_256x64`` at 4 mW and the ``fakeram7_128x64`` at 2 mW (an
 estimate). The drops of the levels add, so the top's grid must keep its own
 drop to the block's straps within the remaining 1.42% of the 3% limit on
-each rail. The block's power on the sustained workload at TT was 124.0 mW,
-99.2 mW of it the SRAMs' stated figures (an estimate). Standard-cell power
-at TT was 0.78 mW idle and 24.81 mW on the workload.
+each rail. The block's power on the sustained workload at TT was 124.0 mW in
+``signoff-3``, most of it the SRAMs' stated figures (an estimate).
 
 9 Routing layers and keep-outs
 ==============================
@@ -360,22 +369,21 @@ placed inside the outline.
 10 Open items
 =============
 
-The sign-off misses of ``signoff-2`` on ``route-2`` are listed below. An ECO
-round on the routed database is the next step for the timing and slew
-misses.
+The sign-off misses of ``signoff-3`` on ``route-3`` are listed below. An ECO
+round on the routed database is the next step for all of them. Setup and
+the ``rtl`` check are met in that run.
 
 ==================  ==========================================================
 Item                Figure
 ==================  ==========================================================
-Setup, ``func``     -20.6 ps at SS on ``in_data[215]`` to its input-link
-                    register, 3 endpoints
-Hold, ``func``      -8.6 ps at FF, 93 scan inputs of the bounds unit
-Hold, ``shift``     -55.7 ps at SS on AXI4-Lite inputs, 47 endpoints (-45.1 ps
-                    at TT, -43.3 ps at FF)
-Slew                94 data pins over 320 ps at SS, worst 371 ps
-Clock slew          16 register clock pins at up to 95.4 ps at TT (limit 60)
-RTL check           25 registers differ through 13 registers that synthesis
-                    removes as constant
+Hold                -84.4 ps at FF, -78.6 ps at TT, -67.1 ps at SS on the
+                    registers of one clock leaf that the router took around
+                    the bin queue (43 endpoints at FF in ``func``)
+Hold, ``shift``     AXI4-Lite inputs -5.2 ps at TT (17), -13.2 ps at FF (44)
+Slew                15 data pins over 320 ps at SS, worst 550 ps
+Clock slew          9 register clock pins at up to 249.7 ps at TT (limit 60),
+                    the same leaf
+Port skew           77.1 ps at SS on ``u_clocks.axil_phase_reg`` (limit 50)
 ==================  ==========================================================
 
 The views have these limits of their own. No timing model of mode ``shift``

@@ -139,3 +139,59 @@ hold at both corners in both modes (3,236 buffers, +7.5 ps with an 8 ps
 margin). The hold figures of that step are from a session that loads both
 corners with paths from and to ``axi_clk`` left out, for the reason given in
 section 1.
+
+4 Run ``cts-5``: leaf bounds and the insertion delay
+----------------------------------------------------
+
+Run ``cts-5`` built the tree on ``place-4`` (RTL ``298d059``, pin plan of
+commit ``e76e8c3``). The clock slew miss of ``signoff-2`` (95.4 ps at TT on
+16 pins of ``clknet_1_1_0_clk_regs``) came from the free-running register
+clock ``clk_regs``: its 22 registers (reset synchronizers, the clock gates'
+reset registers, the busy registers and the AXI handshake flags) lie over
+47 um x 131 um, and the builder divides a net only until a leaf has at most
+15 sinks and does not cluster a net that small::
+
+  [INFO CTS-0027] Generating H-Tree topology for net clk_regs.
+  [INFO CTS-0028]  Total number of sinks: 22.
+   Level 1
+      Sinks per sub-region: 11
+      Sub-region size: 47.3044 X 65.4978
+  [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+The tree now clusters register sinks in groups of at most 12 within 30 um,
+and after the tree every leaf whose driver and sinks span more than 80 um is
+split into groups of 30 um, each driven by a ``BUFx4`` at its centre. Four
+leaves were split (15 buffers): both leaves of ``clk_regs`` (10 sinks over
+158.7 um and 13 over 126.5 um) and two leaves of the sorter's register clock
+(7 sinks over 85.0 um, 5 over 80.2 um). The widest register leaf left spans
+5.7 um x 60.5 um.
+
+The insertion delay is set as follows on the path to an engine register at
+SS (placement parasitics, before setup repair)::
+
+  clk (in)                              117.9   117.9   port driver of the constraints
+  clkbuf_0_clk/Y          BUFx12         62.1   180.1
+  clkbuf_1_0_0_clk/Y      BUFx12         42.2   222.3
+  u_engine_gate.u_icg/GCLK ICGx2         44.8   267.1
+  delaybuf_40_clk ... delaybuf_44_clk   123.6   390.3   balancer's delay
+  clkbuf_regs_3_clk ... leaf_13         191.5   581.8   engine's own tree, 5 levels
+
+About 120 ps comes from the driving cell that the constraints put on every
+input, ``clk`` included (``BUFx2`` into 27 fF), and about 105 ps from the two
+root levels. The engine's gated tree takes five buffer levels below its gate.
+The units' trees differ in depth, and the latency balancer pads each branch
+with delay buffers (five on the engine's) up to the latest one. The unit gates
+already sit inside their units (engine gate at 127.7 um, 97.5 um; front gate
+at 92.1 um, 104.0 um; sorter gate at 214.4 um, 109.1 um), and moving a gate
+closer to its registers would shorten only the wire ahead of the gate, while
+the depth of the tree below it and the balancer's padding stay. The insertion
+delay matters here only through the port budgets, which count from the mean
+register arrival, and the SRAM leads, which are set against the channel
+registers.
+
+Arrivals at the register clock pins after the tree (19,373 pins, placement
+parasitics) were 520.9, 581.4 and 678.6 ps (minimum, mean, maximum) at SS
+and 292.9, 328.6 and 379.2 ps at FF. Setup after repair was +0.1 ps at SS,
+and hold repair at the fast corner alone found 7,144 endpoints and added
+11,429 buffers for +3.8 ps (5 ps margin). The SRAM leads over their channel
+registers were 36.7 ps to 116.5 ps at SS and 22.9 ps to 75.4 ps at FF.

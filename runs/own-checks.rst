@@ -82,3 +82,30 @@ on a stale pending row, which the script rightly refuses, so both were run
 again once the row was gone. The SRAMs draw 68.2 mW of their stated power
 when idle and 99.2 mW on the workload; that figure is an estimate and is
 not part of the ratio.
+
+3 Results on ``route-3``
+------------------------
+
+The own checks ran as part of ``make signoff THREADS=12`` on run ``route-3``
+(RTL ``298d059``, flow of commit ``402ef71``), after the sign-off run
+``signoff-3``. The whole target took 2,107 s, of which the sign-off run was
+about 1,400 s.
+
+==================  ==============================================================
+Check               Result
+==================  ==============================================================
+``latency``         PASS: every read at 4 cycles (limit 5), writes at 3 or 4
+                    cycles (28,821 and 4,161; limit 4)
+``reset-xstate``    PASS: 4 runs, no control output unknown after any reset
+``slvt-share``      PASS: 0.67% (879 of 132,123 cells), limit 25%
+``outline``         PASS: die 255.0 um x 209.0 um, equal to the frozen outline;
+                    58.88% of the core with macros, cells and taps
+``scan-flush``      PASS: 16 chains (15 of 1,211 flip-flops, one of 1,206), 19,371
+                    in all, each flushed from two random starts
+``idle-power``      PASS: 0.819 mW idle against 24.857 mW on the workload of
+                    standard-cell power at TT, 3.29% (limit 15%)
+==================  ==============================================================
+
+The utilization rose from 55.81% in ``route-2`` to 58.88%, mostly by hold
+buffers (about 30,800 against 13,700), and the idle share from 3.13% to
+3.29%.

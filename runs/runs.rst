@@ -18,7 +18,10 @@ array register names and the repairs of the ECO round run before detailed
 routing (flow of commit ``6d47444``). The setup slack of ``grt-2`` is on
 global-route parasitics with a 30 ps repair margin, and its hold is that of
 the repair before global routing, in a session with both corners loaded and
-paths of ``axi_clk`` left out.
+paths of ``axi_clk`` left out. From ``place-4`` on (RTL ``298d059``, flow of
+commit ``402ef71``), the hold of ``grt-3`` is the last of its one-corner
+sessions before global routing (mode ``func`` at FF, each mode and corner
+alone at least +19.9 ps).
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -42,4 +45,9 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``cts-4``              0248209     tree       +0.1      0         +4.8   n/a       n/a      27,397    ``clock-tree.rst``
 ``grt-2``              0248209     global rt  +30.8     0         +7.5   none      n/a      28,407    ``routing.rst``
 ``route-2``            0248209     routed     +5.0      0         n/a    none      0        28,407    ``routing.rst``
+``place-4``            298d059     placed     +10.3     0         n/a    n/a       n/a      26,528    ``closure.rst``
+``cts-5``              298d059     tree       +0.1      0         +3.8   n/a       n/a      27,333    ``clock-tree.rst``
+``grt-3``              298d059     global rt  +3.3      0         +20.0  none      n/a      29,970    ``closure.rst``
+``route-3``            298d059     routed     n/a       n/a       n/a    none      0        29,970    ``closure.rst``
+``signoff-3``          298d059     sign-off   +12.8     0         -84.4  n/a       n/a      n/a       ``signoff.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

@@ -185,3 +185,83 @@ next step for the timing, slew and clock misses; it was not run in this
 session, because each pass of the detailed router over the die takes about
 an hour. Its hold repair must first time the AXI4-Lite inputs as mode
 ``shift`` does.
+
+3 Run ``signoff-3``: the rebuild of ``route-3``
+-----------------------------------------------
+
+``make signoff THREADS=12`` on the final database of run ``route-3`` (RTL
+commit ``298d059``, flow of commit ``402ef71``), which streamed the GDS,
+wrote the pin order and ran ``signoff run signoff/mrp.toml -j 12`` with
+signoff 1.6d, then the own checks. The sign-off run took about 1,400 s (its last item,
+``rtl``, ended at 1,398 s). Verdict::
+
+  SIGNOFF FAIL mrp (not signed off): 25 passed; failed: rtl, record; open:
+  slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+``rtl`` failed only on its stale pending row, which was removed; its
+registers item proved 19,426 of 19,434 next states equal to the RTL and
+settled the other 8 by 64 random runs of 20,000 cycles with no difference.
+``record`` failed because the figures moved from those of ``signoff-2``
+(setup, hold, cell area, wire length); the run with ``--record`` below
+renews them.
+
+=========================  ===============================================
+Figure                     Value
+=========================  ===============================================
+Setup, worst               +12.8 ps at SS (``axil_phase``); input link
+                           +25.2 ps (``in_data[85]``)
+Power, workload, TT        124.0 mW
+Static IR drop             1.54% on VDD, 1.58% on VSS (11.0 mV), at bank 4
+Wire length                898,420 um
+Synthesized cells          95,014
+Cell area                  18,114 um2
+Cells, buffers aside       88,286
+Job rate                   3,305 cycles a job
+=========================  ===============================================
+
+Timing (``slack``), with the tool's lines::
+
+  fail hold/func/FF: -0.084416 ns (at least 0),
+    u_engine.u_xbar.queue_row[9][3]_reg/QN to
+    u_engine.u_xbar.queue_row[10][9]_reg/SI; 43 of 40250 endpoints miss
+  fail hold/func/TT: -0.078567 ns; 19 of 40250 endpoints miss
+  fail hold/func/SS: -0.0671 ns; 13 of 40250 endpoints miss
+  fail hold/shift/FF: -0.084416 ns; 90 of 40266 endpoints miss
+  fail hold/shift/TT: -0.078567 ns; 37 of 40266 endpoints miss
+  fail hold/shift/SS: -0.0671 ns; 13 of 40266 endpoints miss
+
+Every setup item passed. The worst hold misses are the registers of one
+clock leaf, ``clknet_3_7__leaf__033132_``, whose eight sinks lie within 16 um
+of their driver beside the bin queue, but whose routed wire is 195 um long
+(90 um on M3, 60 um on M5). The capture clock reaches
+``queue_row[10][9]_reg`` 83 ps after its buffer at FF, with 249 ps of slew.
+The further misses of mode ``shift`` are AXI4-Lite inputs into ``u_regs``,
+-5.2 ps at TT (17) and -13.2 ps at FF (44), against -55.7 ps at SS (47) in
+``signoff-2``. The flow's shift sessions had left them at +19.9 ps or more
+on the placement estimate; the repairs at global routing resized 928 cells
+after them.
+
+Electrical and clocks, with the tool's lines::
+
+  fail slew/func/SS: 15 pins over; worst
+    u_engine.u_xbar.u_bank[12].bank_write_data_q[4]_reg/D 0.5501 ns
+    (at most 0.32), _108174_/Y 0.4807 ns (at most 0.32)
+  fail slew/func/TT: 6 pins over
+  fail slew/func/FF: 1 pins over
+  fail clocks slew/func/TT: 249.67 ps (at most 60),
+    u_engine.u_xbar.queue_row[10][9]_reg/CLK; 9 of 19373 pins over
+  fail clocks port_skew/func/SS/clk: 0.077075 ns (at most 0.05),
+    u_clocks.axil_phase_reg/CLK at 0.5797, mean 0.5026; 5 of 462 port
+    registers over
+
+Nine of the fifteen slew pins were already over at the end of global
+routing, after its setup repair and legalization. The clock slew miss is
+the detoured leaf above. The port skew miss is new: ``axil_phase_reg`` sits
+on a leaf of the free-running register clock that the flow split after the
+tree, and the added buffer level makes it 77 ps later than the mean register
+arrival at SS.
+
+Passed: lock, rebuilt (the committed pin order equals the rebuilt one),
+size, placement, structure, grid, design, bench (15 of 15), crossings,
+equiv, coverage, macros, parasitics, corners, lvs, gatesim, power, ir,
+routing, drc, exceptions, constrained, sdc, mutants and goals.

@@ -1,0 +1,244 @@
+Closure of the sign-off misses
+==============================
+
+Run ``signoff-2`` judged the routed layout of ``route-2`` and failed on setup,
+hold, data slew, clock slew and ``rtl``. Each class was read back to its cause
+on the databases of ``route-2`` (kept outside the build folder), and every
+change went into one rebuild from synthesis (runs ``place-4`` to
+``route-3``), judged at placement, tree and global routing before detailed
+routing started.
+
+The following table gives each class before and after, from the whole
+sign-off runs ``signoff-2`` (``route-2``) and ``signoff-3`` (``route-3``).
+
+=====================  ==================================  ==================================
+Class                  ``signoff-2``                       ``signoff-3``
+=====================  ==================================  ==================================
+Setup, SS              -20.6 ps, 3 input-link endpoints    +12.8 ps, met
+Hold, mode shift,      -55.7 ps at SS (47), -43.3 ps at    met at SS; -5.2 ps at TT (17),
+AXI4-Lite inputs       FF (141)                            -13.2 ps at FF (44)
+Hold, FF, scan inputs  -8.6 ps (93, bounds unit)           met there; -84.4 ps on one
+                                                           detoured clock leaf (43 in func)
+Data slew              94 pins at SS, worst 371 ps         15 pins at SS, worst 550 ps
+Clock slew             95.4 ps at TT, 16 pins              249.7 ps at TT, 9 pins (the
+                                                           detoured leaf)
+Port skew              met                                 77.1 ps at SS on axil_phase_reg
+``rtl``                25 registers differ                 met
+Detailed routing       2 h 20 min                          1 h 40 min
+=====================  ==================================  ==================================
+
+1 Setup on the input link
+-------------------------
+
+The worst path of ``signoff-2`` was ``in_data[215]`` to its input-link
+register at -20.6 ps (SS). The pin placer had packed the 261 west pins on M6
+into 25.5 um at the middle of the band (y = 85.5 um to 110.9 um) and the 199
+east pins into 25.3 um, so the port registers crowded that spot and the port
+buffers drove long wires into it.
+
+Every interface now has a written pin order in the flow settings
+(``pin_plan``), bit-ordered and evenly pitched over its edge segment, with
+the descriptor link on the south third of the east band and the output link
+on the north part, 2.8 um apart. Each link port's register is set beside its
+pin after each global placement, with the port buffer and any inverter
+between them, and legalized there. The floorplan check holds side, layer,
+order and pitch to within one track; with one pin moved by 2.4 um it reports
+``MISS pins/plan/west/in_data[0] ... 2 out of order``.
+
+At sign-off of ``route-3`` setup was met with +12.8 ps at SS (``axil_phase``),
+and the worst input-link path had +25.2 ps (``in_data[85]``), against -20.6
+ps in ``signoff-2``. Setup before repair at global routing was -162.2 ps and
+repair took it to +3.3 ps (250 endpoints, 254 cells resized, 6 buffers).
+
+The following table gives the pin segments of ``place-4``.
+
+==========  ========================  =====  ======  =========
+Edge        Ports                     Pins   Layer   Pitch um
+==========  ========================  =====  ======  =========
+west        input link                261    M4      0.448
+east        descriptor link           66     M4      0.585
+east        output link               134    M4      0.542
+north       AXI4-Lite and phase       99     M5      0.323
+south       scan, resets, scan_en     35     M5      0.528, 0.559
+==========  ========================  =====  ======  =========
+
+2 Hold in mode shift, and the flow against sign-off on axi_clk
+--------------------------------------------------------------
+
+Two causes were found, and both were reproduced on the routed database of
+``route-2`` with its sign-off parasitics.
+
+The flow never timed mode ``shift``. Timed with the shift constraints as
+written (``scan_en`` held at 1), the AXI4-Lite paths still did not show at
+the FF corner (worst hold +11.9 ps), because OpenSTA passes no clock edge
+through an ICG whose test enable is held at 1, so every register behind a
+unit gate goes untimed. Sign-off times them. With ``scan_en`` left free under
+the shift constraints, the same session found 140 endpoints at the FF corner,
+worst -40.8 ps (sign-off: 141, -43.3 ps), all AXI4-Lite inputs into
+``u_regs`` timed from the mean register arrival against the later clock of
+the AXI registers.
+
+The -223.7 ps that the flow's two-corner session reported on ``axi_clk``
+paths is an artefact of that session. With both corners loaded, the
+generated clock takes the slow corner's latency up to its divider gate at the
+fast corner too. Timed with the fast corner alone, the placement database of
+``route-2`` had no hold miss in mode ``func`` (worst +5.3 ps), as sign-off
+found.
+
+Hold is now repaired before global routing in five sessions: both corners in
+mode ``func`` with the paths of ``axi_clk`` left out (as before), then mode
+``shift`` at SS and at FF, then mode ``func`` at SS and at FF, each corner
+alone as sign-off times it. ``scan_en`` is left free in every session. The
+sessions of run ``grt-3`` are below, with the 20 ps margin of section 3.
+
+===========================  ==========  ==========  =============  ========
+Session                      Before      Endpoints   Hold buffers   After
+===========================  ==========  ==========  =============  ========
+``func``, SS and FF          -32.2 ps    18,639      18,027         -8.4 ps
+``shift``, SS alone          +0.2 ps     194         194            +20.6 ps
+``shift``, FF alone          -4.5 ps     1,101       1,144          +19.9 ps
+``func``, SS alone           +20.6 ps    0           0              +20.6 ps
+``func``, FF alone           +19.9 ps    5           5              +20.0 ps
+===========================  ==========  ==========  =============  ========
+
+Slacks are real slack, not slack against the margin. The two-corner session
+stopped short of its margin (``RSZ-0064``) on scan inputs of the quantizer,
+and the one-corner sessions after it took every endpoint to the margin. In
+mode ``shift`` at SS the worst endpoint before repair had +0.2 ps, so the
+session buffered the 194 endpoints under the margin.
+
+In ``signoff-3`` mode ``shift`` was met at SS, and the AXI4-Lite inputs
+missed by 5.2 ps at TT (17 endpoints) and 13.2 ps at FF (44). The sessions
+had left them at +19.9 ps or more on the placement estimate. The slew repair
+at global routing ran after them and resized 928 cells, and the routed
+extraction differs from the estimate, so the margin did not survive. A hold
+pass on the routed database with the sign-off parasitics, one corner and
+mode at a time, is the fix that remains.
+
+3 Hold at FF on the bounds unit's scan inputs
+---------------------------------------------
+
+``signoff-2`` had 93 hold misses at FF in mode ``func``, worst -8.6 ps, all on
+scan inputs that follow the previous flip-flop of a chain. The flow had
+repaired them with an 8 ps margin on the placement estimate. Against the
+extracted layout of ``route-2``, the estimate was optimistic by up to 19.4 ps
+at the 2,928 endpoints under 10 ps (median 1.4 ps, 99th percentile 15.4 ps;
+mode ``shift``: 15.6 ps at the 99th percentile over 2,963). The hold margin
+before global routing is now 20 ps.
+
+In ``signoff-3`` no scan input of the bounds unit missed. The new worst
+misses (-84.4 ps at FF, 43 endpoints in mode ``func``) are the registers of
+one clock leaf, ``clknet_3_7__leaf__033132_``. Its eight sinks lie within
+16 um of the driver beside the bin queue, but the router took its wire
+around the macro, 195 um in all (90 um on M3), so the clock reaches
+``queue_row[10][9]_reg`` 83 ps late at FF with 249 ps of slew. The margin
+cannot cover that, and the leaf needs a buffer beside its sinks or a reroute
+in the ECO round.
+
+4 Data slew
+-----------
+
+The 94 pins over the 320 ps limit at SS in ``signoff-2`` all lie on four
+select nets of the crossbar, not on long wires:
+
+==========  =====  =================  ===============
+Net         Loads  Driver             Load box um
+==========  =====  =================  ===============
+net6661     73     BUFx5              19.4 x 16.5
+net8766     116    BUFx10             14.4 x 8.6
+net7831     103    BUFx10             18.7 x 20.2
+net9814     61     BUFx6f             17.1 x 17.3
+==========  =====  =================  ===============
+
+Their slew at the global-route estimate was 134 ps to 294 ps and grew by
+9% to 52% (median 39%) once routed and extracted, so the 15% margin of
+global routing let them pass. Repair now splits nets above 32 loads
+(``set_max_fanout`` in the flow sessions only), and the slew margin at
+global routing is 52%, the largest growth measured.
+
+At global routing of ``grt-3`` the repair found 1,907 slew misses against
+the 52% margin and fixed them with 2,609 buffers on 1,301 nets and 928
+resized cells (+1.3% area). That pass took about 29 of the stage's 36
+minutes (``grt-2``: 10 minutes in all), because every change on
+global-route parasitics reroutes its nets. Nine pins were still over the
+limit at the end of the stage, after setup repair and legalization (worst
+505.6 ps on ``u_engine.u_xbar.u_bank[12].bank_write_data_q[4]_reg/D``).
+``signoff-3`` found 15 pins over at SS (94 in ``signoff-2``), worst 550 ps on
+that same register input and the net of ``_108174_``.
+
+5 Clock slew
+------------
+
+The 16 clock pins over 60 ps at TT sat on ``clknet_1_1_0_clk_regs``, a leaf
+of the free-running register clock (22 registers: the reset synchronizers,
+the clock gates' reset registers, the busy registers and the AXI handshake
+flags). The tree builder divides a net until a leaf has at most 15 sinks and
+does not cluster a net that small, so the two leaves drove 11 and 12
+registers spread over 63 um x 87 um and 44 um x 61 um, one of them from a
+driver 60 um below its sinks. A larger driver could not help.
+
+The tree now clusters register sinks in groups of at most 12 within 30 um,
+and any leaf whose driver and register sinks span more than 80 um is split
+after the tree into groups of that diameter, each with a ``BUFx4`` at its
+centre.
+
+In ``signoff-3`` no pin of ``clk_regs`` broke the slew limit. Two new misses
+appeared. The detoured leaf of section 3 gives 249.7 ps at TT on 9 pins. And
+``axil_phase_reg``, a port register on a split leaf of ``clk_regs``, takes
+its clock 77.1 ps after the mean register arrival at SS (limit 50 ps). It
+passed in ``signoff-2``, and the buffer level that the split added ahead of
+it is the likely cause, which was not yet traced path by path. The split
+should give port registers a branch of the same depth as the rest, or leave
+their group on the leaf's driver.
+
+6 RTL registers removed by synthesis
+------------------------------------
+
+See ``rtl-freeze.rst``, section on the change after freeze. In
+``signoff-3`` the ``rtl`` item proved 19,426 of 19,434 register next states
+equal to the RTL and found no difference for the other 8 in 64 random runs
+of 20,000 cycles; it failed only on its stale pending row, which was
+removed.
+
+7 Detailed-routing time
+-----------------------
+
+``route-2`` took 2 h 20 min at 12 threads. Its iterations took 23, 35, 26 and
+15 minutes for the first four and 40 minutes for the last 90 markers, where
+the router ran on about one thread. After the first iteration 43,135 markers
+stood, 26,168 of them on M2 (12,666 end-of-line keep-out, 5,975 rechecks,
+4,071 shorts). Pin access took 3 minutes. Global routing now gives M2 and M3
+less capacity (adjustments 0.45 and 0.35, the rest 0.25), so that more signal
+wiring leaves the pin layers. The global-route wire of ``grt-3`` moved as
+intended:
+
+=======  ==============  ==============
+Layer    ``grt-2`` um    ``grt-3`` um
+=======  ==============  ==============
+M2       209,920         173,868
+M3       279,348         258,301
+M4       155,156         183,661
+M5       106,352         141,537
+M6       81,371          94,479
+M7       19,609          25,438
+=======  ==============  ==============
+
+Detailed routing of ``route-3`` took 1 h 40 min at 12 threads (stage 1 h 45
+min with fill), against 2 h 20 min for ``route-2``, and ended with no
+marker. The peak memory rose from 42.0 GB to 45.1 GB, which leaves about
+3 GB of the machine free at 12 threads.
+
+============  ===================  ===================
+Iteration     ``route-2``          ``route-3``
+============  ===================  ===================
+0             43,135 (23 min)      36,510 (24 min)
+1             7,041 (35 min)       5,386 (34 min)
+2             5,542 (26 min)       3,902 (23 min)
+3             218 (15 min)         141 (14 min)
+4 and later   90 to 0 (40 min)     1 to 0 (5 min)
+============  ===================  ===================
+
+After the first iteration M2 held 21,196 markers (26,168 in ``route-2``),
+10,206 of them end-of-line keep-out. The routed wire was 898,416 um with
+1,309,483 vias (``route-2``: 871,600 um, 1,239,652 vias), with 132,123
+standard cells against 112,358, most of the increase being hold buffers.

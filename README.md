@@ -13,43 +13,46 @@ project's own Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/mrp-final.png)
 
-The picture shows run `route-2` (see `runs/runs.rst` and `runs/routing.rst`):
-the routed and filled layout of RTL commit `0248209` with the flow of commit
-`6d47444`, with buffer 0 as the north row of banks, buffer 1 as the south row,
-the bin queue above the south row and the band of logic between them.
+The picture shows run `route-3` (see `runs/runs.rst` and `runs/closure.rst`):
+the routed and filled layout of RTL commit `298d059` with the flow of commit
+`402ef71`, with buffer 0 as the north row of banks, buffer 1 as the south row,
+the bin queue above the south row, the band of logic between them, and the
+link pins spread over the west and east edges by the written pin plan.
 
 ## Targets and results
 
 The table gives each target of the block specification with the latest
 measured figure, the commit and run that produced it, and what is still open.
-Nothing is signed off yet. The RTL is frozen at commit `0248209`
-(`runs/rtl-freeze.rst`), on the outline of 255.0 um x 209.0 um (53,295 um2).
-The flow now makes the ECO round's repairs before detailed routing, and the
-whole `signoff` run on the routed layout (`signoff-2`, see
-`runs/signoff.rst`) passes every item but four: setup misses by 20.6 ps on
-three input-link ports, hold by up to 55.7 ps on AXI4-Lite inputs in mode
-`shift` and by 8.6 ps at FF on 93 scan inputs, 94 data pins exceed the slew
-limit and 16 clock pins the clock slew limit, and the `rtl` check finds 25
-registers that differ only through 13 constant registers that synthesis
-removes. The open items are listed in `signoff/pending`; an ECO round on the
-routed database (`make eco`) is the next step for the first three.
+The block is not signed off. The RTL was frozen at commit `0248209` and
+changed once after freeze, at `298d059`, to drop a constant and a dead
+register bit that the `rtl` check could not match (`runs/rtl-freeze.rst`).
+The outline is 255.0 um x 209.0 um (53,295 um2). The last whole sign-off run
+(`signoff-3` on `route-3`, `runs/signoff.rst`) passes every item but three:
+hold misses by up to 84.4 ps on the registers of one clock leaf that the
+router detoured around the bin queue, and by up to 13.2 ps on AXI4-Lite
+inputs in mode `shift`; 15 data pins exceed the slew limit; and that
+detoured leaf breaks the clock slew limit while one port register breaks the
+port skew limit. Setup is met. The open items are listed in
+`signoff/pending`; an ECO round on the routed database is the next step.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-2` (bench on RTL; gatesim on the synthesized and final netlists passed), RTL `0248209` | met |
-| Setup at SS with OCV, `func` | slack at least 0 | -20.6 ps (3 endpoints, -35 ps in all), input-link ports | `signoff-2` on run `route-2`, RTL `0248209`, flow `6d47444` | missed; ECO round next |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | `func`: met at SS and TT, -8.6 ps at FF (93 endpoints); `shift`: -55.7 ps at SS on AXI4-Lite inputs (47) | `signoff-2` on run `route-2` | missed; ECO round next |
-| Slew and clock slew | 320 ps data, 60 ps clock | 94 data pins over at SS (worst 371 ps); 16 clock pins at up to 95.4 ps at TT | `signoff-2` on run `route-2` | missed; ECO round next |
-| SLVT share | at most 25% of cells | 0.70% (788 of 112,358 cells) | `make slvt-share` on run `route-2` | met |
-| Idle power | at most 15% of full-load cell power | 3.13% (0.78 mW idle, 24.81 mW on the workload, standard cells at TT) | `make idle-power` on `signoff --only power` runs of `route-2` | met |
-| Static IR drop | at most 3% per rail | 1.58% on VSS, 1.55% on VDD (11.0 mV) | `signoff-2` on run `route-2` | met (estimate: SRAM power as stated) |
-| Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency`, commit `0248209` | met |
-| Write latency, farthest bank | at most 4 cycles | 4 cycles (28,821 writes at 3, 4,161 at 4) | `make latency`, commit `0248209` | met |
-| Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate`, commit `0248209` | met |
-| Coverage | 90% of lines and branches | 99.295% of lines, 98.423% of branches | `signoff-2`, RTL `0248209` with the bench of commit `0ddb179` | met |
-| Utilization at placement | 52% | 52.01% with scan and taps | `make outline-check` on run `place-3` | met |
-| Aspect ratio | at most 1.3 | 1.22 (255 um x 209 um die), frozen | run `route-2` | met |
-| Cells | planned 50,000 | 94,811 after synthesis (`signoff-2`), 112,358 standard cells in the final layout | runs `signoff-2`, `route-2` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
+| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-3` (bench on RTL; gatesim on the synthesized and final netlists passed), RTL `298d059` | met |
+| Setup at SS with OCV, `func` | slack at least 0 | +12.8 ps (`axil_phase`); input link +25.2 ps | `signoff-3` on run `route-3`, RTL `298d059`, flow `402ef71` | met |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | -84.4 ps at FF (43 endpoints in `func`, 90 in `shift`), -67.1 ps at SS (13), on one detoured clock leaf; `shift` AXI4-Lite inputs -13.2 ps at FF | `signoff-3` on run `route-3` | missed; ECO round next |
+| Slew | 320 ps data | 15 pins over at SS (worst 550 ps) | `signoff-3` on run `route-3` | missed; ECO round next |
+| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 9 clock pins at up to 249.7 ps at TT (one leaf); port skew 77.1 ps at SS on `axil_phase_reg` | `signoff-3` on run `route-3` | missed; ECO round next |
+| RTL against netlist | every register proved or tested | 19,426 of 19,434 next states proved, 8 by 64 random runs | `signoff-3` on run `route-3` | met |
+| SLVT share | at most 25% of cells | 0.67% (879 of 132,123 cells) | `make slvt-share` on run `route-3` | met |
+| Idle power | at most 15% of full-load cell power | 3.29% (0.82 mW idle, 24.86 mW on the workload, standard cells at TT) | `make idle-power` on run `route-3` | met |
+| Static IR drop | at most 3% per rail | 1.58% on VSS, 1.54% on VDD (11.0 mV) | `signoff-3` on run `route-3` | met (estimate: SRAM power as stated) |
+| Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency`, RTL `298d059` | met |
+| Write latency, farthest bank | at most 4 cycles | 4 cycles (28,821 writes at 3, 4,161 at 4) | `make latency`, RTL `298d059` | met |
+| Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate`, RTL `298d059` | met |
+| Coverage | 90% of lines and branches | 99.294% of lines, 98.551% of branches | `signoff-3`, RTL `298d059` | met |
+| Utilization at placement | 52% | 52% with scan and taps | run `place-4` | met |
+| Aspect ratio | at most 1.3 | 1.22 (255 um x 209 um die), frozen | run `route-3` | met |
+| Cells | planned 50,000 | 95,014 after synthesis, 132,123 standard cells in the final layout (88,286 with buffers aside) | `signoff-3` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
 
 ## Building and testing
 
@@ -73,8 +76,8 @@ floorplan check. The stages can also be run one at a time:
 | `make synth` | `build/mrp/1_synth.v` and the cell count by unit |
 | `make floorplan` | `build/mrp/2_floorplan.odb`: outline, bank rows, channels, pins, taps, power grid |
 | `make place` | `build/mrp/3_place.odb`: scan flip-flops and chains, placement, repair, reports and picture |
-| `make cts` | `build/mrp/4_cts.odb`: clock tree, SRAM clock taps, setup repair at both corners, hold repair at the fast corner |
-| `make grt` | `build/mrp/5_1_grt.odb`: global routing, then on its parasitics clock drivers upsized, slew and capacitance, setup with a margin, hold at both corners in both modes, port buffers |
+| `make cts` | `build/mrp/4_cts.odb`: clock tree (clusters of 12 sinks within 30 um, wide leaves split), SRAM clock taps, setup repair at both corners, hold repair at the fast corner |
+| `make grt` | `build/mrp/5_1_grt.odb`: clock drivers upsized and hold repaired before global routing (both corners in mode `func`, then modes `shift` and `func` at SS and FF each alone, 20 ps margin), then global routing and, on its parasitics, slew and capacitance (52% slew margin), setup with a margin and port buffers |
 | `make route` | `build/mrp/5_2_route.odb`: detailed routing, then fill |
 | `make final` | `build/mrp/6_final.odb`, `.def`, `.v`: the routed database with instances renamed apart from nets; `make build/mrp/6_final.gds` streams its GDS |
 | `make eco` | `build/mrp/6_eco.odb`, `.def`, `.v` and `6_eco.gds`: an ECO round on the sign-off parasitics of `6_final` (port buffers, clock drivers, slew, setup, hold in both modes), routing of the touched nets, fill; judged with `LAYOUT=6_eco` |
@@ -83,6 +86,8 @@ floorplan check. The stages can also be run one at a time:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets against the placed design |
 | `make bench` | the bench through `signoff` |
+| `make views` | the hand-off views of the routed layout in `build/mrp/views/` (after `make signoff`, whose parasitics they use), see `doc/integration.rst` |
+| `make check-views` | every view against the database it came from |
 
 A stage reruns when the content of its inputs changes, not their dates, so a
 new checkout over a kept build folder rebuilds only what changed. `THREADS`
@@ -91,13 +96,15 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
 takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
-Measured for runs `place-3` to `signoff-2`: 2 minutes for synthesis, 15 for
-placement at 8 threads, 12 for the tree and its hold repair, 3 for the clock
-and hold repairs before global routing, 11 for global routing, 2 h 24 min for
-detailed routing at 12 threads (42 GB at the peak; more threads do not fit a
-48 GB machine), 1.5 for the final stage and GDS, and 20 for the whole sign-off
-run at 12 threads, so about 3 h 30 min in all before the own checks. An ECO
-round (`make eco`) adds its own detailed routing, about an hour a pass.
+Measured for runs `place-4` to `signoff-3`: 2 minutes for synthesis, 13 for
+placement at 8 threads, 9 for the tree and its hold repair, 11 for the clock
+and hold repairs before global routing, 36 for global routing (29 of them in
+its slew repair), 1 h 45 min for detailed routing and fill at 12 threads
+(45.1 GB at the peak, which leaves about 3 GB of a 48 GB machine), 2 for the
+final stage and GDS, and 23 for the whole sign-off run at 12 threads, so
+about 3 h 20 min in all before the own checks. These were separate make
+invocations, not one timed `make signoff` from an empty build folder. An ECO
+round (`make eco`) adds its own detailed routing.
 
 The bench's cases are generated by `python3 model/gen_cases.py` from the
 reference model `model/mrp_model.py`; `python3 model/test_model.py` runs the

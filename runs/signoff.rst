@@ -265,3 +265,10 @@ Passed: lock, rebuilt (the committed pin order equals the rebuilt one),
 size, placement, structure, grid, design, bench (15 of 15), crossings,
 equiv, coverage, macros, parasitics, corners, lvs, gatesim, power, ir,
 routing, drc, exceptions, constrained, sdc, mutants and goals.
+
+The figures were then renewed by ``signoff run signoff/mrp.toml -j 12
+--record`` on the same database with the pending rows of ``signoff-3``
+(1,223 s), which wrote ``runs/signoff.csv``. Verdict::
+
+  SIGNOFF OPEN mrp (not signed off): 26 passed; open: slack, clocks,
+  electrical; not applicable: frozen, antenna, levels, faults, record

@@ -15,10 +15,10 @@ interface specification, and the function in the block specification.
 
 The block is not signed off. The pin plan (section 3) holds from run
 ``place-4`` on, and the power, IR drop and open items are those of the whole
-sign-off run ``signoff-3`` on run ``route-3``. The clock latencies and the
-arc values were read from views built on the earlier run ``route-2`` and
-will change when the views are rebuilt from ``route-3`` or its ECO round,
-which was not done yet.
+sign-off run ``signoff-3`` on run ``route-3``. The views were rebuilt from
+``route-3`` and pass their check. The clock latencies in section 4 are from
+those views. The port arc table of section 7 was read from the views of the
+earlier run ``route-2`` and was not yet read again.
 Figures that rest on the typical-only SRAM models (``fakeram_256x64`` and
 ``fakeram7_128x64``) are estimates and are marked so.
 
@@ -77,8 +77,8 @@ instance counts, the parasitics' ports and the layout's top cell.
 ``python3 scripts/check_views.py --self-test`` plants five faults in copies of
 the views and passes only if each of them fails a check.
 
-On ``route-2`` at 4 threads, the abstract and netlists took 14 s, each SDC
-about 100 s, each timing model about 70 s and the pin order 2 s. With the
+On ``route-3`` at 4 threads, the abstract and netlists took 12 s, each SDC
+about 105 s, each timing model about 72 s and the pin order 2 s. With the
 copies of the parasitics and layout, ``make views`` took 7 minutes and the
 check 7 s.
 
@@ -189,17 +189,17 @@ Clock         Period   Mode       Source
 ============  =======  =========  ==========================================
 
 The block's clock tree starts at the ``clk`` pin. The mean clock arrival at
-the registers in ``signoff-2`` was 501 ps at SS, 364 ps at TT and 287 ps at FF
-for ``clk``, and 534, 388 and 308 ps for ``axi_clk``. The timing models give
+the port registers in ``signoff-3`` was 503 ps at SS, 365 ps at TT and 289 ps
+at FF for ``clk``, and 532, 388 and 308 ps for ``axi_clk``. The timing models give
 the tree's spread as clock-tree path arcs of the ``clk`` pin, listed below
-(run ``route-2``, sign-off parasitics), and the top's tree must allow for
+(run ``route-3``, sign-off parasitics), and the top's tree must allow for
 them.
 
 ======================  =======  =======  =======
 Arc of ``clk`` (ps)     SS       TT       FF
 ======================  =======  =======  =======
-Minimum, rise and fall  313-338  241-256  199-208
-Maximum, rise and fall  499-560  386-415  320-338
+Minimum, rise and fall  299-321  232-247  189-193
+Maximum, rise and fall  522-588  422-443  364-380
 ======================  =======  =======  =======
 
 4.2 AXI4-Lite clock and phase

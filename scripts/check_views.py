@@ -757,7 +757,7 @@ def self_test(views, design, config, platform):
             copy = os.path.join(scratch, text.replace(" ", "_"))
             os.makedirs(copy)
             for name in os.listdir(views):
-                os.symlink(os.path.join(views, name), os.path.join(copy, name))
+                os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(copy, name))
             target = os.path.join(copy, file_name)
             os.unlink(target)
             if file_name == "mrp_FF.lib":

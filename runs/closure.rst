@@ -184,10 +184,11 @@ centre.
 
 In ``signoff-3`` no pin of ``clk_regs`` broke the slew limit. Two new misses
 appeared. The detoured leaf of section 3 gives 249.7 ps at TT on 9 pins. And
-``axil_phase_reg``, a port register on a split leaf of ``clk_regs``, takes
-its clock 77.1 ps after the mean register arrival at SS (limit 50 ps). It
-passed in ``signoff-2``, and the buffer level that the split added ahead of
-it is the likely cause, which was not yet traced path by path. The split
+``axil_phase_reg``, a port register of ``clk_regs``, takes its clock 77.1 ps
+after the mean register arrival at SS (limit 50 ps). It passed in
+``signoff-2``. It now hangs on ``clknet_1_1_0_clk_regs_split_3``, behind the
+buffer that the split added, and the delay of that level was not measured
+on its own. The split
 should give port registers a branch of the same depth as the rest, or leave
 their group on the leaf's driver.
 

@@ -256,10 +256,10 @@ Electrical and clocks, with the tool's lines::
 
 Nine of the fifteen slew pins were already over at the end of global
 routing, after its setup repair and legalization. The clock slew miss is
-the detoured leaf above. The port skew miss is new: ``axil_phase_reg`` sits
-on a leaf of the free-running register clock that the flow split after the
-tree, and the added buffer level makes it 77 ps later than the mean register
-arrival at SS.
+the detoured leaf above. The port skew miss is new: ``axil_phase_reg`` hangs
+on ``clknet_1_1_0_clk_regs_split_3``, a leaf of the free-running register
+clock that the flow split after the tree, behind the added buffer, and is
+77 ps later than the mean register arrival at SS.
 
 Passed: lock, rebuilt (the committed pin order equals the rebuilt one),
 size, placement, structure, grid, design, bench (15 of 15), crossings,

@@ -46,7 +46,7 @@ $(eval $(call content_stamp,4_cts,Routing,flow/cts.tcl flow/hold.tcl flow/clock_
 $(eval $(call content_stamp,5_1_grt,END,flow/grt.tcl flow/repair_placed.tcl flow/hold.tcl flow/repair.tcl constraints/mrp_shift.sdc flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,5_2_route,END,flow/route.tcl $(VIEWS)))
 $(eval $(call content_stamp,6_final,END,flow/final.tcl constraints/mrp_func.sdc $(VIEWS)))
-$(eval $(call content_stamp,6_eco_1_grt,END,flow/eco.tcl flow/repair.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
+$(eval $(call content_stamp,6_eco_1,END,flow/eco.tcl flow/repair.tcl flow/channels.tcl flow/clock_taps.tcl constraints/mrp_func.sdc constraints/mrp_shift.sdc $(VIEWS)))
 $(eval $(call content_stamp,6_eco,END,flow/eco_route.tcl $(VIEWS)))
 
 .PHONY: synth floorplan global place cts grt route final eco early bench ci check-floorplan clean FORCE \
@@ -119,11 +119,44 @@ $(ECO_SPEF_DIR)/parasitics/SS.spef: $(BUILD_DIR)/6_final.odb
 	-$(SIGNOFF) -D layout=6_final --only parasitics --out $(ECO_SPEF_DIR)
 	test -s $(ECO_SPEF_DIR)/parasitics/SS.spef && test -s $(ECO_SPEF_DIR)/parasitics/FF.spef
 
-$(BUILD_DIR)/6_eco_1_grt.odb: $(BUILD_DIR)/6_final.odb $(ECO_SPEF_DIR)/parasitics/SS.spef $(STAMPS)/6_eco_1_grt.sha
-	$(call stage,6_eco_1_grt,ECO_SPEF_DIR=$(ECO_SPEF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
+# The ECO round: the fixes of mode func at the slow corner, then hold in
+# each mode at each corner alone as sign-off times them, the fast corner
+# first, so that the slow sessions see what the fast ones added
+ECO_HOLD_SESSIONS := func:fast shift:fast func:slow shift:slow
+ECO_ENV := ECO_SPEF_DIR=$(ECO_SPEF_DIR)/parasitics
 
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco_1_grt.odb $(STAMPS)/6_eco.sha
-	$(call stage,6_eco,$(OPENROAD) flow/eco_route.tcl)
+$(BUILD_DIR)/6_eco_1.odb: $(BUILD_DIR)/6_final.odb $(ECO_SPEF_DIR)/parasitics/SS.spef $(STAMPS)/6_eco_1.sha
+	$(call stage,6_eco_1_fix,$(ECO_ENV) ECO_STEP=fix ECO_INPUT=6_final.odb ECO_OUTPUT=6_eco_1_fix.odb $(OPENROAD) flow/eco.tcl)
+	@input=6_eco_1_fix.odb; \
+	for session in $(ECO_HOLD_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; name=6_eco_1_hold_$${mode}_$${corner}; start=$$(date +%s); \
+	  $(ECO_ENV) ECO_STEP=hold ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$name.odb \
+	    $(OPENROAD) flow/eco.tcl > $(LOGS)/$$name.log 2>&1; status=$$?; \
+	  echo "$$name: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; \
+	  if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$$name.log; exit $$status; fi; \
+	  input=$$name.odb; \
+	done; \
+	cp $(BUILD_DIR)/$$input $@
+
+# Routing of the nets that the sessions touched, from their lists
+ECO_TOUCHED := $(BUILD_DIR)/6_eco_1_fix_touched.txt \
+  $(foreach session,$(ECO_HOLD_SESSIONS),$(BUILD_DIR)/6_eco_1_hold_$(subst :,_,$(session))_touched.txt)
+
+# Detailed routing can stop on a pin without access point (DRT-1231) on a
+# net that the round did not touch; that net is then routed again too, in a
+# new try, at most three in all
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco_1.odb $(STAMPS)/6_eco.sha
+	@rm -f $(BUILD_DIR)/6_eco_access_pins.txt
+	@for try in 1 2 3; do \
+	  start=$$(date +%s); \
+	  ECO_TOUCHED="$(ECO_TOUCHED)" ECO_ACCESS_PINS=$(BUILD_DIR)/6_eco_access_pins.txt \
+	    $(OPENROAD) flow/eco_route.tcl > $(LOGS)/6_eco_$$try.log 2>&1; status=$$?; \
+	  echo "6_eco try $$try: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/6_eco_$$try.log > $(BUILD_DIR)/6_eco_new_pins.txt; \
+	  if [ ! -s $(BUILD_DIR)/6_eco_new_pins.txt ]; then tail -30 $(LOGS)/6_eco_$$try.log; exit $$status; fi; \
+	  cat $(BUILD_DIR)/6_eco_new_pins.txt >> $(BUILD_DIR)/6_eco_access_pins.txt; \
+	done; exit 1
 
 # GDS from the final DEF with the platform's layer map. The technology file
 # names its LEFs relative to the DEF's folder, or the vias are lost.

@@ -1,65 +1,116 @@
 # ============================================================================
-# eco.tcl  Timing and electrical closure on the routed database
+# eco.tcl  One session of the ECO round on the routed database
 # ============================================================================
 #
-# One round on 6_final.odb with the sign-off parasitics of that database
-# (the signoff command's extraction at the slow and fast corners, written by
-# make into ECO_SPEF_DIR). Unchanged cells keep their places and wires; new
-# and resized cells are legalised around them, and only the nets whose pins
-# changed or moved are routed again. Detailed routing and fill follow in
-# eco_route.tcl, from the database that this script writes.
+# The round works on 6_final.odb with the sign-off parasitics of that
+# database (the signoff command's extraction, written by make into
+# ECO_SPEF_DIR), one corner and one mode a session, as sign-off times them:
+# with several corners loaded, the generated AXI4-Lite clock takes the slow
+# corner's latency up to its gate at the fast corner too.
+#
+#   ECO_STEP=fix   mode func, slow corner: clock leaves whose route detours
+#                  round a macro, port registers left late by a split leaf,
+#                  slew and capacitance, then setup
+#   ECO_STEP=hold  hold in ECO_MODE at ECO_CORNER, scan_en left free
+#
+# Unchanged cells keep their places and wires. New and resized cells are
+# legalised around them. The nets whose pins changed or moved lose their
+# wires, and their names are listed for eco_route.tcl, which routes them
+# globally and in detail and fills the rows once for the whole round. Nets
+# changed by an earlier session keep the extraction of the routed database,
+# which is stale for them; the sign-off run on the ECO layout judges the
+# result.
 
 source flow/views.tcl
 source flow/channels.tcl
+source flow/clock_taps.tcl
 source flow/repair.tcl
 
-set spef_dir $::env(ECO_SPEF_DIR)
+set eco_step   $::env(ECO_STEP)
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set eco_mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set eco_corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "slow"}]
+set spef_dir   $::env(ECO_SPEF_DIR)
+set tag        [file rootname $eco_output]
 
 # The round's own settings. They stand here, not in settings.tcl, whose
 # content the earlier stages follow.
+#
+# A clock leaf's sinks count as behind a macro where the line from their
+# driver passes within this margin of its outline (route-3: 2 um between the
+# bin queue and bank 12)
+set eco_macro_margin_um  2.5
+# Drive of the buffer that a net over the slew limit gets
+set eco_strong_buffer    BUFx12f
 set eco_setup_margin_ps  10
-set eco_hold_margin_ps   8
-set clock_slew_target_ps 50
+# Sign-off's parasitics stand for every unchanged net, so the hold margin
+# covers only the estimate on new and changed nets and the staleness of the
+# extraction on nets that an earlier session changed
+set eco_hold_margin_ps   10
+# A port register later than the port registers' mean by more than this is
+# moved up one clock level where a leaf split put it behind a buffer; the
+# limit on the spread of port clock arrivals is 50 ps, and this mean, over
+# the registers next to the ports, is not sign-off's
+set eco_port_skew_limit_ps 30
 
 read_physical
-read_libraries
-read_db $build_dir/6_final.odb
+define_corners $eco_corner
+foreach lib [set ${eco_corner}_libs] {
+  read_liberty -corner $eco_corner $lib
+}
+read_db $build_dir/$eco_input
 set_parasitics
 set_routing
 dont_use_cells
 set_max_fanout $max_fanout [current_design]
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_sdc [expr {$eco_mode eq "shift" ? $shift_sdc : $flow_sdc}]
+if {$eco_step eq "hold"} {
+  # As in hold repair before routing: in mode shift a clock gate whose test
+  # enable is held at 1 passes no edge in OpenSTA, and its registers would
+  # go untimed, while sign-off times them
+  unset_case_analysis [get_ports scan_en]
+}
 
-# The extraction names hierarchy with its own divider
-foreach {corner file} {slow SS fast FF} {
-  set spef $spef_dir/$file.spef
+# Nets that the session changes are timed by the placement estimate and
+# every other net by the extraction. Fill is taken out so that new and
+# resized cells find room.
+remove_fillers
+
+proc read_extraction {{estimate 1}} {
+  global spef_dir eco_corner
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  set spef $spef_dir/[dict get {slow SS fast FF} $eco_corner].spef
   if {![file exists $spef]} {
     error "no sign-off parasitics at $spef"
   }
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
+  read_spef -corner $eco_corner $spef
   sta::set_path_divider /
 }
+# The fix session's clock edits go in before the first estimate: repair
+# refuses nets that the estimator saw change outside it (EST-0104)
+read_extraction [expr {$eco_step ne "fix"}]
 
 set block [ord::get_db_block]
 
 proc report_state {name} {
-  report_to eco_$name.txt {
+  global eco_corner
+  report_to ${name}.txt {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -digits 1
-    foreach corner {slow fast} {
-      puts "Corner $corner"
-      report_checks -path_delay max -corner $corner -group_path_count 5 -format end -digits 1
-      report_checks -path_delay min -corner $corner -group_path_count 5 -format end -digits 1
-    }
+    report_checks -path_delay max -group_path_count 5 -format end -digits 1
+    report_checks -path_delay min -group_path_count 10 -format end -digits 1
     report_check_types -max_slew -max_capacitance -violators
   }
 }
 
 # Each net's pins with their cells' masters and places, to find afterwards
-# the nets that the round touched
+# the nets that the session touched
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -73,58 +124,316 @@ proc net_signatures {} {
   return $signatures
 }
 
-report_state before
+# ----------------------------------------------------------------------------
+# Clock leaves routed round a macro
+# ----------------------------------------------------------------------------
+
+# Box of a net's global-route guides, or of its pins
+proc guide_box {net} {
+  set box {}
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    set box [box_join $box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+  }
+  return $box
+}
+
+proc pin_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    set rect [[$iterm getInst] getBBox]
+    set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+    set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+    set box [box_join $box [list $x $y $x $y]]
+  }
+  return $box
+}
+
+proc box_join {box other} {
+  if {![llength $box]} {
+    return $other
+  }
+  lassign $box x0 y0 x1 y1
+  lassign $other u0 v0 u1 v1
+  return [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+}
+
+proc half_perimeter {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x1 - $x0 + $y1 - $y0}]
+}
+
+# Whether the straight line between two points passes over a macro or
+# within the margin of its outline, where the channel between two macros is
+# too narrow for a clock route on the lower layers
+proc crosses_macro {x0 y0 x1 y1} {
+  global eco_macro_margin_um
+  set margin [dbu $eco_macro_margin_um]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set rect [$inst getBBox]
+    for {set step 1} {$step < 64} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / 64.0}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / 64.0}]
+      if {$x > [$rect xMin] - $margin && $x < [$rect xMax] + $margin
+          && $y > [$rect yMin] - $margin && $y < [$rect yMax] + $margin} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A clock leaf whose global route spans more than twice its pins and 40 um
+# more is routed round a macro. The sinks that lie behind a macro as seen
+# from the driver, or past the corner of one, get a copy of the driver at their centre, fed from the
+# driver's input net, so that neither leaf crosses the macro's corner.
+proc split_detoured_leaves {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
+    set route [guide_box $net]
+    if {![llength $route]} continue
+    set pins [pin_box $net]
+    if {[half_perimeter $route] <= 2 * [half_perimeter $pins] + [dbu 40]} continue
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] dx dy
+    set behind {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {[crosses_macro $dx $dy $x $y]} {
+        lappend behind [list $iterm $x $y]
+      }
+    }
+    puts [format "ECO: clock leaf %s routed over %.1f um x-plus-y for pins within %.1f um, %d sinks behind a macro" \
+      [$net getName] [microns [half_perimeter $route]] [microns [half_perimeter $pins]] [llength $behind]]
+    if {![llength $behind] || [llength $behind] == [llength [$net getITerms]] - 1} continue
+    set input_net ""
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+      }
+    }
+    set x [expr {round([mean [lmap sink $behind {lindex $sink 1}]])}]
+    set y [expr {round([mean [lmap sink $behind {lindex $sink 2}]])}]
+    set name "[$net getName]_eco"
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    foreach sink $behind {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    place_buffer ${name}_buffer [[$driver_inst getMaster] getName] $input_net $leaf $x $y
+    incr split
+  }
+  puts "ECO: detoured clock leaves split: $split"
+  return $split
+}
+
+# ----------------------------------------------------------------------------
+# Drivers too weak for their routed wire
+# ----------------------------------------------------------------------------
+
+# Repair by the resizer times each net that it looks at by the placement
+# estimate, which stands below the extraction on the long routed wires that
+# break the slew limit, so it finds nothing to do there. Each net with a pin
+# over the limit at this corner's extraction gets a stronger driver: a buffer
+# driver takes the strongest buffer of its flavour, any other driver gets
+# that buffer beside it to drive the net. Returns the count of nets.
+proc strengthen_slow_drivers {} {
+  global eco_strong_buffer
+  set block [ord::get_db_block]
+  set text [capture {report_check_types -max_slew -violators}]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "slew violator $pin_name not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    dict set nets [$net getName] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    regexp {_ASAP7_75t_(\w+)$} $master -> flavour
+    set strong ${eco_strong_buffer}_ASAP7_75t_$flavour
+    if {[string match BUF* $master]} {
+      if {$master ne $strong} {
+        replace_cell [$inst getName] $strong
+        puts "ECO: slew on net $name: driver [$inst getName] $master -> $strong"
+        incr count
+      }
+    } else {
+      lassign [$inst getLocation] x y
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL" || $sta_net eq ""} {
+        error "net $name not found by the timer"
+      }
+      insert_buffer -net $sta_net -buffer_cell [get_lib_cells */$strong] \
+        -location [list [microns $x] [microns $y]] -buffer_name eco_drive_$count -net_name eco_driven_$count
+      puts "ECO: slew on net $name: $strong inserted after driver [$inst getName] $master"
+      incr count
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Port registers left late by a split leaf
+# ----------------------------------------------------------------------------
+
+# Registers at the block's ports: those that an input reaches, or that drive
+# an output, through at most two repeaters
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk scan_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach name [register_loads $net 2] {
+        dict set found $name 1
+      }
+    } else {
+      foreach name [register_driver $net 2] {
+        dict set found $name 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc register_loads {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0 && [is_repeater $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set found [concat $found [register_loads [$out getNet] [expr {$depth - 1}]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc register_driver {net depth} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    return [list [$inst getName]]
+  }
+  if {$depth > 0 && [is_repeater $inst]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        return [register_driver [$iterm getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return {}
+}
+
+# A port register whose clock arrives more than the limit after the mean of
+# the port registers, behind a buffer that the leaf split added, is hung on
+# that buffer's input net. Returns the count moved.
+proc lift_late_port_registers {limit_ps} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach name [port_registers] {
+    set clock [[$block findInst $name] findITerm CLK]
+    if {$clock eq "NULL" || [catch {clock_arrival [iterm_pin $clock] slow clk} time]} continue
+    dict set arrivals $name $time
+  }
+  set average [mean [dict values $arrivals]]
+  puts [format "ECO: %d port registers on clk, mean clock arrival %.1f ps" [dict size $arrivals] $average]
+  set moved 0
+  dict for {name time} $arrivals {
+    if {$time - $average <= $limit_ps} continue
+    set clock [[$block findInst $name] findITerm CLK]
+    set buffer [[net_driver [$clock getNet]] getInst]
+    if {![string match *_split_*_buffer [$buffer getName]]} {
+      puts [format "ECO: port register %s at %+.1f ps behind %s left as it is" $name [expr {$time - $average}] [$buffer getName]]
+      continue
+    }
+    set upper [[$buffer findITerm A] getNet]
+    set leaf [$clock getNet]
+    $clock disconnect
+    $clock connect $upper
+    puts [format "ECO: port register %s at %+.1f ps moved from behind %s to %s" $name [expr {$time - $average}] [$buffer getName] [$upper getName]]
+    # A split buffer left without loads goes, with its net, which would
+    # otherwise have no route and stop detailed routing (DRT-0222)
+    if {[llength [$leaf getITerms]] == 1} {
+      puts "ECO: [$buffer getName] and [$leaf getName] removed, without loads"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+    }
+    puts [format "ECO: port register %s now at %+.1f ps" $name [expr {[clock_arrival [iterm_pin $clock] slow clk] - $average}]]
+    incr moved
+  }
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# The session
+# ----------------------------------------------------------------------------
+
+report_state ${tag}_before
 set signatures_before [net_signatures]
 set masters_before {}
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
-global_route -start_incremental
+set summary {}
+if {$eco_step eq "fix"} {
+  dict set summary "Detoured clock leaves split" [split_detoured_leaves]
+  dict set summary "Port registers moved up one clock level" [lift_late_port_registers $eco_port_skew_limit_ps]
+  read_extraction
+  set cells_before [llength [$block getInsts]]
+  dict set summary "Nets given a stronger driver for slew" [strengthen_slow_drivers]
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap
+  dict set summary "Cells added by repair" [expr {[llength [$block getInsts]] - $cells_before}]
+} elseif {$eco_step eq "hold"} {
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+  dict set summary "Hold buffers added" [expr {[llength [$block getInsts]] - $cells_before}]
+} else {
+  error "unknown ECO_STEP $eco_step"
+}
 
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-
-set port_buffers [add_port_buffers]
-
-# ----------------------------------------------------------------------------
-# Clock slew
-# ----------------------------------------------------------------------------
-
-set upsized [upsize_clock_drivers $clock_slew_target_ps]
-
-# ----------------------------------------------------------------------------
-# Slew, capacitance and setup
-# ----------------------------------------------------------------------------
-
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap
-
-# ----------------------------------------------------------------------------
-# Hold, in both modes
-# ----------------------------------------------------------------------------
-
-time_hold_in_both_modes
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
-
-# ----------------------------------------------------------------------------
-# Placement of new and resized cells
-# ----------------------------------------------------------------------------
-
+# Legalise the new and resized cells around the others
 join_channel_groups
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+  if {[dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 set moved [expr {[llength [$block getInsts]] - [llength $locked]}]
-puts "ECO: $moved new or resized cells to legalise"
+dict set summary "New, resized or moved cells legalised" $moved
 legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -132,12 +441,10 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
-
+# The touched nets lose their wires; their names go to a list that the
+# routing of the round reads
 set signatures_after [net_signatures]
-set rerouted 0
+set touched {}
 dict for {name pins} $signatures_after {
   if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
   set net [$block findNet $name]
@@ -146,16 +453,18 @@ dict for {name pins} $signatures_after {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend touched $name
 }
-puts "ECO: $rerouted nets to route again"
+dict set summary "Nets to route again" [llength $touched]
+set handle [open $build_dir/${tag}_touched.txt w]
+puts $handle [join $touched \n]
+close $handle
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-write_db $build_dir/6_eco_1_grt.odb
-
-report_to eco_summary.txt {
-  puts "Input ports given their buffer again: $port_buffers"
-  puts "Clock drivers upsized: $upsized"
-  puts "New or resized cells: $moved"
-  puts "Nets routed again: $rerouted"
+report_state $tag
+report_to ${tag}_summary.txt {
+  puts "Session $eco_step, mode $eco_mode, corner $eco_corner, from $eco_input"
+  dict for {what count} $summary {
+    puts "$what: $count"
+  }
 }
+write_db $build_dir/$eco_output

@@ -243,3 +243,104 @@ After the first iteration M2 held 21,196 markers (26,168 in ``route-2``),
 10,206 of them end-of-line keep-out. The routed wire was 898,416 um with
 1,309,483 vias (``route-2``: 871,600 um, 1,239,652 vias), with 132,123
 standard cells against 112,358, most of the increase being hold buffers.
+
+8 ECO round ``eco-3`` on ``route-3``
+------------------------------------
+
+``make eco`` (flow of commit ``3617513``) works on ``6_final.odb`` of
+``route-3`` with the sign-off extraction of that database, in five sessions
+of one corner and one mode each, as sign-off times them. Each session
+times the unchanged nets by the extraction and the nets it changes by the
+placement estimate, legalises only new and resized cells, and takes the
+wires off the nets it touched. The figures are the flow's timer on the
+session's corner; the sign-off run on the ECO layout judges them.
+
+=====================================  ==========================================
+Session                                Result
+=====================================  ==========================================
+Fix, mode ``func``, SS                 detoured leaf ``clknet_3_7__leaf__033132_``
+                                       split: its guides spanned 108.9 um (x plus
+                                       y) for pins within 30.3 um; the 5 sinks
+                                       past the corner of the bin queue (within
+                                       2.5 um of the line from the driver) took a
+                                       copy of the driver (BUFx12) at their
+                                       centre, fed from ``clknet_0__033132_``;
+                                       5 port registers moved up one clock level
+                                       from behind a split buffer, from +46 to
+                                       +73 ps over the mean of the 38 registers
+                                       next to the ports (541.8 ps) to +7 to
+                                       +21 ps; one split buffer left without
+                                       loads removed; 4 nets over the slew limit given a BUFx12f
+                                       driver (3 buffer drivers upsized, one
+                                       OAI21x1 given a buffer); no slew miss left
+                                       at SS; setup -7.9 ps before (the
+                                       estimate on the changed clock nets) and
+                                       +26.9 ps after; 19 nets to route again
+Hold, ``func``, FF                     -53.9 ps to +10.0 ps, 172 buffers, 320 nets
+Hold, ``shift``, FF                    +1.5 ps to +10.0 ps, 7 buffers, 14 nets
+Hold, ``func``, SS                     -0.3 ps to +10.0 ps, 107 buffers, 214 nets
+Hold, ``shift``, SS                    +10.0 ps, nothing to do
+=====================================  ==========================================
+
+The sessions took 117, 95, 83, 92 and 86 s at 8 threads. The hold margin is
+10 ps in every session.
+
+Three ways of giving the changed nets parasitics were tried before these
+sessions ran. With the global-routing estimate and incremental global
+routing opened in the session, the resizer stopped on nets that the clock
+edits had changed outside it (EST-0104), and once those had global routes,
+on a net whose routes did not reach its pins (RSZ-0074). With the placement
+estimate the repairs run, but the resizer times each net that it looks at
+by that estimate, which stands below the extraction on the long routed wires
+over the slew limit: ``repair_design`` reported the 6 slew misses of the
+extraction and left them. The fix session therefore strengthens those
+drivers itself.
+
+Routing of the round (``flow/eco_route.tcl``): incremental global routing,
+with each listed net marked by reconnecting one of its pins, left guides
+that missed pins of changed clock nets, and the detailed router stopped on
+``DRT-0222 Pin clknet_3_5__leaf_clk_sorter_regs_split_3_buffer/Y is not
+visited by any guide`` (that buffer had lost its only load; it is now
+removed). The round now routes the whole block globally, and the detailed
+router keeps the wires of the nets that have them.
+
+The detailed router does not route the touched nets alone here: every pass
+runs its workers over the whole die. Try 1 of ``eco-3`` at 8 threads:
+
+===========================  ==============  ============  ==============
+Step                         Markers after   Time          Peak memory
+===========================  ==============  ============  ==============
+Pin access (own command)     n/a             5 min 34 s    3.0 GB
+Pin access in the router     n/a             5 min 35 s    3.0 GB
+Iteration 0                  3,011           32 min 36 s   42.6 GB
+Iteration 1                  2,208           31 min 45 s   43.8 GB
+Iteration 2                  stopped         3 min 26 s    n/a
+===========================  ==============  ============  ==============
+
+Iteration 2 stopped on two pins of nets that the round had not touched::
+
+  [ERROR DRT-1231] Pin u_engine.g_lane\[0\].u_lane.queue_data\[2\]\[45\]_reg/D does not have access point
+  [ERROR DRT-1231] Pin u_front.u_quant.g_channel\[1\].carry_row\[44\]_reg/D does not have access point
+
+after 4,847 s in all. Tries 2 and 3 routed the nets of the pins found so far
+again as well, and each stopped in iteration 2 on one new pin of a net that
+the round had not touched:
+
+=====  ==========================  ==========================  ==========  ===========================================================
+Try    Iteration 0 markers         Iteration 1 markers         Stage time  Stopped on (DRT-1231, iteration 2)
+=====  ==========================  ==========================  ==========  ===========================================================
+1      3,011                       2,208                       4,847 s     ``queue_data[2][45]_reg/D``, ``carry_row[44]_reg/D``
+2      3,009                       2,206                       4,843 s     ``u_sched.queue_write_data_q[24]_reg/SI``
+3      3,009                       2,199                       5,359 s     ``u_sched.walker_count[2][5]_reg/SI``
+=====  ==========================  ==========================  ==========  ===========================================================
+
+So the ECO round has no routed database, and there is no sign-off run of it.
+Each try costs about 80 minutes before it reaches the pass where the router
+drops a pin's access, and routing one more net again each time does not
+converge at that rate. The next attempt should find why iteration 2 loses
+access to pins that the first passes reached (the sessions place new cells
+beside untouched registers, and iteration 2 is the first to rip up with the
+neighbours' new wires in place), for instance by giving every register pin
+next to a new or resized cell to the routing again at the start, or by
+running pin access once more after legalisation and before global routing
+with the new cells fixed.

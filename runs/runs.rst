@@ -21,7 +21,11 @@ the repair before global routing, in a session with both corners loaded and
 paths of ``axi_clk`` left out. From ``place-4`` on (RTL ``298d059``, flow of
 commit ``402ef71``), the hold of ``grt-3`` is the last of its one-corner
 sessions before global routing (mode ``func`` at FF, each mode and corner
-alone at least +19.9 ps).
+alone at least +19.9 ps). Run ``eco-3`` (flow of commit ``3617513``) gives
+the flow's timer on the sign-off extraction of ``route-3`` after its
+sessions: setup after the fix session at SS, hold the last value of every
+session (+10.0 ps, the margin); its detailed routing stopped three times on
+a pin without access point.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -50,4 +54,5 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``grt-3``              298d059     global rt  +3.3      0         +20.0  none      n/a      29,970    ``closure.rst``
 ``route-3``            298d059     routed     n/a       n/a       n/a    none      0        29,970    ``closure.rst``
 ``signoff-3``          298d059     sign-off   +12.8     0         -84.4  n/a       n/a      n/a       ``signoff.rst``
+``eco-3``              298d059     ECO        +26.9     0         +10.0  n/a       stopped  n/a       ``closure.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

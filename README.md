@@ -33,15 +33,21 @@ router detoured around the bin queue, and by up to 13.2 ps on AXI4-Lite
 inputs in mode `shift`; 15 data pins exceed the slew limit; and that
 detoured leaf breaks the clock slew limit while one port register breaks the
 port skew limit. Setup is met. The open items are listed in
-`signoff/pending`; an ECO round on the routed database is the next step.
+`signoff/pending`. The ECO round `eco-3` (flow of commit `3617513`,
+`runs/closure.rst` section 8) repaired all three classes in the flow's timer
+on the sign-off extraction of `route-3` (one leaf split, five port registers
+moved up one clock level, four stronger drivers, 286 hold buffers), but its
+detailed routing stopped in each of three tries on a pin without access
+point (DRT-1231) in the router's third pass, so it has no routed layout and
+no sign-off run. Release 1.0 has not been built.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
 | Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-3` (bench on RTL; gatesim on the synthesized and final netlists passed), RTL `298d059` | met |
 | Setup at SS with OCV, `func` | slack at least 0 | +12.8 ps (`axil_phase`); input link +25.2 ps | `signoff-3` on run `route-3`, RTL `298d059`, flow `402ef71` | met |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | -84.4 ps at FF (43 endpoints in `func`, 90 in `shift`), -67.1 ps at SS (13), on one detoured clock leaf; `shift` AXI4-Lite inputs -13.2 ps at FF | `signoff-3` on run `route-3` | missed; ECO round next |
-| Slew | 320 ps data | 15 pins over at SS (worst 550 ps) | `signoff-3` on run `route-3` | missed; ECO round next |
-| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 9 clock pins at up to 249.7 ps at TT (one leaf); port skew 77.1 ps at SS on `axil_phase_reg` | `signoff-3` on run `route-3` | missed; ECO round next |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | -84.4 ps at FF (43 endpoints in `func`, 90 in `shift`), -67.1 ps at SS (13), on one detoured clock leaf; `shift` AXI4-Lite inputs -13.2 ps at FF | `signoff-3` on run `route-3` | missed; ECO round `eco-3` not routed |
+| Slew | 320 ps data | 15 pins over at SS (worst 550 ps) | `signoff-3` on run `route-3` | missed; ECO round `eco-3` not routed |
+| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 9 clock pins at up to 249.7 ps at TT (one leaf); port skew 77.1 ps at SS on `axil_phase_reg` | `signoff-3` on run `route-3` | missed; ECO round `eco-3` not routed |
 | RTL against netlist | every register proved or tested | 19,426 of 19,434 next states proved, 8 by 64 random runs | `signoff-3` on run `route-3` | met |
 | SLVT share | at most 25% of cells | 0.67% (879 of 132,123 cells) | `make slvt-share` on run `route-3` | met |
 | Idle power | at most 15% of full-load cell power | 3.29% (0.82 mW idle, 24.86 mW on the workload, standard cells at TT) | `make idle-power` on run `route-3` | met |
@@ -80,7 +86,7 @@ floorplan check. The stages can also be run one at a time:
 | `make grt` | `build/mrp/5_1_grt.odb`: clock drivers upsized and hold repaired before global routing (both corners in mode `func`, then modes `shift` and `func` at SS and FF each alone, 20 ps margin), then global routing and, on its parasitics, slew and capacitance (52% slew margin), setup with a margin and port buffers |
 | `make route` | `build/mrp/5_2_route.odb`: detailed routing, then fill |
 | `make final` | `build/mrp/6_final.odb`, `.def`, `.v`: the routed database with instances renamed apart from nets; `make build/mrp/6_final.gds` streams its GDS |
-| `make eco` | `build/mrp/6_eco.odb`, `.def`, `.v` and `6_eco.gds`: an ECO round on the sign-off parasitics of `6_final` (port buffers, clock drivers, slew, setup, hold in both modes), routing of the touched nets, fill; judged with `LAYOUT=6_eco` |
+| `make eco` | `build/mrp/6_eco.odb`, `.def`, `.v` and `6_eco.gds`: the ECO round on the sign-off extraction of `6_final` in sessions of one mode at one corner (a fix session in `func` at SS: detoured clock leaves split, port registers lifted from behind split buffers, stronger drivers on nets over the slew limit, setup; then hold in `func` and `shift` at FF and SS), global routing of the block, detailed routing that keeps the untouched wires, fill; judged with `LAYOUT=6_eco` |
 | `make signoff` | everything to the GDS of `6_final` (or of `LAYOUT`), then `signoff run signoff/mrp.toml` on it and the own checks |
 | `make own-checks` | `latency`, `reset-xstate`, `scan-flush`, `slvt-share`, `outline-check` and `idle-power` |
 | `make early` | `signoff run --early` on the placed database |
@@ -104,7 +110,10 @@ its slew repair), 1 h 45 min for detailed routing and fill at 12 threads
 final stage and GDS, and 23 for the whole sign-off run at 12 threads, so
 about 3 h 20 min in all before the own checks. These were separate make
 invocations, not one timed `make signoff` from an empty build folder. An ECO
-round (`make eco`) adds its own detailed routing.
+round (`make eco`) adds about 9 minutes of sessions at 8 threads, 11 minutes
+of pin access and global routing, and detailed routing over the whole die at
+about 32 minutes a pass and 43 GB at 8 threads (run `eco-3`, which did not
+finish).
 
 The bench's cases are generated by `python3 model/gen_cases.py` from the
 reference model `model/mrp_model.py`; `python3 model/test_model.py` runs the

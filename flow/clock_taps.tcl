@@ -298,6 +298,310 @@ proc report_macro_clocks {lead} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers behind the data ports (through at most four gates), clocked by
+# clk, with their clock arrival. Ports that match a pattern of skip (resets,
+# scan) have no budget on the clock and are left out.
+proc port_register_arrivals {skip} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern [$bterm getName]]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found {*}[cells_ahead $net 4]
+    } else {
+      lappend found {*}[cells_behind $net 4]
+    }
+  }
+  set arrivals {}
+  foreach inst [lsort -unique $found] {
+    if {![is_register $inst]} continue
+    if {[catch {clock_arrival [iterm_pin [$inst findITerm CLK]]} arrival]} continue
+    dict set arrivals $inst $arrival
+  }
+  return $arrivals
+}
+
+# Whether a free-tree net feeds only registers and buffers
+proc plain_tree_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The split of wide leaves can leave an ungated port register at the far
+# end of a long parent net (route-4: axil_phase_reg 60.7 ps after the mean
+# of the port registers, against a limit of 50). Each ungated port register
+# later than the mean by more than the bound moves to the free-tree net,
+# driven within the reach, that brings it nearest the mean; a move that
+# gains less than 5 ps is undone.
+proc balance_port_registers {bound_ps reach_um skip} {
+  set arrivals [port_register_arrivals $skip]
+  if {![dict size $arrivals]} {
+    error "no port registers found on clk"
+  }
+  set target [mean [dict values $arrivals]]
+  puts [format "Port registers: %d on clk, mean arrival %.1f ps" [dict size $arrivals] $target]
+  set free {}
+  foreach net [free_tree_nets] {
+    dict set free $net 1
+  }
+  set moved 0
+  dict for {inst arrival} $arrivals {
+    if {$arrival - $target <= $bound_ps} continue
+    set clock_input [$inst findITerm CLK]
+    set home [$clock_input getNet]
+    set pin [iterm_pin $clock_input]
+    if {![dict exists $free $home]} {
+      puts [format "Port registers: %s at %.1f ps is behind a clock gate and stays" [$inst getName] $arrival]
+      continue
+    }
+    set leaf_delay [expr {$arrival - [clock_arrival [iterm_pin [net_driver $home]]]}]
+    lassign [$inst getLocation] x y
+    set candidates {}
+    dict for {net -} $free {
+      if {$net eq $home || ![plain_tree_net $net]} continue
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] u v
+      if {[microns [expr {abs($u - $x) + abs($v - $y)}]] > $reach_um} continue
+      set estimate [expr {[clock_arrival [iterm_pin $driver]] + $leaf_delay}]
+      lappend candidates [list [expr {abs($estimate - $target)}] $net]
+    }
+    set best [list [expr {abs($arrival - $target)}] $home $arrival]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+      set net [lindex $candidate 1]
+      $clock_input disconnect
+      $clock_input connect $net
+      estimate_parasitics -placement
+      set trial [clock_arrival $pin]
+      if {abs($trial - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $target)}] $net $trial]
+      }
+    }
+    lassign $best - net trial
+    if {$arrival - $trial < 5} {
+      set net $home
+      set trial $arrival
+    }
+    $clock_input disconnect
+    $clock_input connect $net
+    estimate_parasitics -placement
+    puts [format "Port registers: %s from %.1f ps to %.1f ps on %s" [$inst getName] $arrival [clock_arrival $pin] [$net getName]]
+    if {$net ne $home} {
+      incr moved
+    }
+  }
+  puts "Port registers moved: $moved"
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates whose registers lie round a macro
+# ----------------------------------------------------------------------------
+
+# The tree builder moves each clock gate to the centre of its sinks, and
+# one gate's registers can stand in several places that macros keep apart
+# (route-4: _113430_ had 29 registers west of the bin queue, 34 in the
+# pocket between banks 10 and 11 below it and 9 east of it; the gate went to
+# the pocket, and its own net ran 87 um round the queue). The sinks are
+# joined into groups: two sinks within the link distance belong together
+# unless the straight line between them passes within the margin of a
+# macro. Sinks are bucketed by the link distance, so only neighbours are
+# compared.
+proc gate_groups {sinks link margin_um min_group} {
+  set count [llength $sinks]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  set buckets [dict create]
+  set index 0
+  foreach sink $sinks {
+    set key [list [expr {[lindex $sink 1] / $link}] [expr {[lindex $sink 2] / $link}]]
+    dict lappend buckets $key $index
+    incr index
+  }
+  set index 0
+  foreach sink $sinks {
+    lassign $sink - x y
+    set bx [expr {$x / $link}]
+    set by [expr {$y / $link}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+        if {![dict exists $buckets $key]} continue
+        foreach other [dict get $buckets $key] {
+          if {$other <= $index} continue
+          lassign [lindex $sinks $other] - u v
+          if {hypot($u - $x, $v - $y) > $link} continue
+          set a [union_root parent $index]
+          set b [union_root parent $other]
+          if {$a == $b} continue
+          if {[crosses_macro $x $y $u $v $margin_um]} continue
+          set parent($a) $b
+        }
+      }
+    }
+    incr index
+  }
+  set found [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend found [union_root parent $i] [lindex $sinks $i]
+  }
+  # A group of fewer than min_group sinks is a sparse corner, not a place of
+  # its own: its sinks join the nearest large group that they see without a
+  # macro between, or else the nearest
+  set large {}
+  set small {}
+  foreach group [dict values $found] {
+    if {[llength $group] >= $min_group} {
+      lappend large $group
+    } else {
+      lappend small $group
+    }
+  }
+  if {![llength $large]} {
+    return [list $sinks]
+  }
+  set centres [lmap group $large {
+    list [mean [lmap sink $group {lindex $sink 1}]] [mean [lmap sink $group {lindex $sink 2}]]
+  }]
+  foreach group $small {
+    foreach sink $group {
+      lassign $sink - x y
+      set best -1
+      set best_clear 0
+      set best_distance 0
+      set index 0
+      foreach centre $centres {
+        lassign $centre u v
+        set distance [expr {abs($u - $x) + abs($v - $y)}]
+        set clear [expr {![crosses_macro $x $y $u $v $margin_um]}]
+        if {$best < 0 || $clear > $best_clear || ($clear == $best_clear && $distance < $best_distance)} {
+          set best $index
+          set best_clear $clear
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset large $best [concat [lindex $large $best] [list $sink]]
+    }
+  }
+  return $large
+}
+
+proc union_root {parent_name i} {
+  upvar 1 $parent_name parent
+  while {$parent($i) != $i} {
+    set parent($i) $parent($parent($i))
+    set i $parent($i)
+  }
+  return $i
+}
+
+# Before the tree: each clock gate whose sinks fall into more than one group
+# keeps its largest group, and each other group gets a clone of the gate, on
+# the same clock, enable and test enable, at the group's centre; the gate
+# itself moves to the centre of the group that it keeps, where the tree
+# builder would move it. Gates that drive no other gate go first, so that
+# the gates above them see the clones where they will stand. Gates whose
+# name matches a pattern of keep (a generated clock's source) are left.
+# Returns the count of clones.
+proc clone_straddling_gates {link_um margin_um min_group keep} {
+  set block [ord::get_db_block]
+  set link [dbu $link_um]
+  set leaves {}
+  set uppers {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set kept 0
+    foreach pattern $keep {
+      if {[string match $pattern $name]} {
+        set kept 1
+      }
+    }
+    if {$kept} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set upper 0
+    foreach iterm [$net getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set upper 1
+      }
+    }
+    if {$upper} {
+      lappend uppers $inst
+    } else {
+      lappend leaves $inst
+    }
+  }
+  set cloned 0
+  set gates 0
+  foreach inst [concat $leaves $uppers] {
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      set rect [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}]]
+    }
+    if {[llength $sinks] < 2} continue
+    set groups [gate_groups $sinks $link $margin_um $min_group]
+    if {[llength $groups] < 2} continue
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+    set index 0
+    foreach group $groups {
+      set x [expr {round([mean [lmap sink $group {lindex $sink 1}]])}]
+      set y [expr {round([mean [lmap sink $group {lindex $sink 2}]])}]
+      if {$index == 0} {
+        $inst setLocation $x $y
+        incr index
+        continue
+      }
+      set name "[$inst getName]_clone_$index"
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create $block ${name}_gclk]
+      $gated setSigType CLOCK
+      [$clone findITerm GCLK] connect $gated
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr index
+      incr cloned
+    }
+    puts [format "Clock gate %s: %d sinks, %d clones (groups of %s)" [$inst getName] \
+      [llength $sinks] [expr {[llength $groups] - 1}] [join [lmap group $groups {llength $group}] ", "]]
+    incr gates
+  }
+  puts "Clock gates cloned: $gates, clones added: $cloned"
+  return $cloned
+}
+
+# ----------------------------------------------------------------------------
 # Wide leaves
 # ----------------------------------------------------------------------------
 

@@ -24,6 +24,11 @@ read_sdc $flow_sdc
 # hung on the register tree once it is built
 set macro_clock_nets [detach_macro_clocks]
 
+# A clock gate whose registers lie round a macro is cloned, one gate to
+# each place, so that the tree builder does not move it onto the macro's
+# edge or into a pocket between macros
+clone_straddling_gates $clock_gate_link_um $clock_macro_margin_um $clock_gate_min_group $clock_gate_keep
+
 # With axi_clk defined, the latency balancer finds no clk path to the AXI
 # registers and delays the divider's gate by some 600 ps to match the rest.
 # The tree is built with that gate as a plain clock gate, and the constraints
@@ -62,6 +67,9 @@ read_sdc $flow_sdc
 # Shift paths get hold repair too: scan_en is left free here, and sign-off
 # holds it in each mode
 unset_case_analysis [get_ports scan_en]
+
+# Ungated port registers at the far end of a long tree net
+balance_port_registers $port_balance_bound_ps $port_balance_reach_um $port_balance_skip
 
 write_db $build_dir/4_1_tree.odb
 report_to cts_clock_tree.txt {

@@ -218,6 +218,19 @@ set clock_leaf_buffer       BUFx4_ASAP7_75t_L
 # was routed round it, in 195 um and 198 um of wire, with 249 ps of clock
 # slew and 84 ps and 55 ps of hold misses at sign-off
 set clock_macro_margin_um   1.0
+# Clock gates are cloned before the tree where their registers stand in
+# places that macros keep apart: sinks within the link distance, with no
+# macro between them, form a place; a place of fewer sinks than the least
+# group joins the nearest. The divider's gate, the source of axi_clk, is
+# kept whole.
+set clock_gate_link_um     15
+set clock_gate_min_group   4
+set clock_gate_keep        {*u_axi_gate*}
+# Ungated port registers later than the mean of the port registers by more
+# than half the port skew limit move to an earlier free-tree net nearby
+set port_balance_bound_ps  25
+set port_balance_reach_um  60
+set port_balance_skip      {clk rst_core_n rst_axil_n scan_*}
 set sram_branch_root    BUFx12_ASAP7_75t_L
 set sram_branch_buffer  BUFx4_ASAP7_75t_L
 set sram_clock_lead_ps  50

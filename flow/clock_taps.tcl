@@ -780,6 +780,63 @@ proc split_wide_leaves {diameter wire_bound buffer macro_margin_um} {
 }
 
 # ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+
+# The tree builder can leave a register that joined no cluster on a branch
+# net among the leaf buffers (route-4: next_index[1]_reg, 96 um from its
+# BUFx16f, 85.4 ps of clock slew at sign-off). Such registers farther than
+# the reach from the driver get a leaf buffer of their own, one to each
+# group within the cluster diameter, which puts them at the depth of the
+# registers behind the other leaf buffers.
+proc buffer_branch_registers {reach_um diameter buffer} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set buffers 0
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} continue
+      if {[is_repeater $inst]} {
+        incr buffers
+      } elseif {[is_register $inst]} {
+        lassign [$inst getLocation] x y
+        if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $reach_um} {
+          lappend far [list $iterm $x $y]
+        }
+      }
+    }
+    if {$buffers < 2 || ![llength $far]} continue
+    set index 0
+    foreach group [sink_groups $far [dbu $diameter]] {
+      set x [expr {round([mean [lmap sink $group {lindex $sink 1}]])}]
+      set y [expr {round([mean [lmap sink $group {lindex $sink 2}]])}]
+      set name "[$net getName]_branch_$index"
+      set leaf [odb::dbNet_create $block $name]
+      $leaf setSigType CLOCK
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      place_buffer ${name}_buffer $buffer $net $leaf $x $y
+      incr index
+      incr added
+    }
+    puts [format "Branch net %s: %d leaf buffers, %d registers beyond %.0f um, %d buffers added" \
+      [$net getName] $buffers [llength $far] $reach_um $index]
+  }
+  puts "Registers on branch nets: $added leaf buffers added"
+  return $added
+}
+
+# ----------------------------------------------------------------------------
 # Clock leaves routed round a macro
 # ----------------------------------------------------------------------------
 

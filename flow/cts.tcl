@@ -40,6 +40,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 split_wide_leaves $clock_cluster_diameter $clock_leaf_wire_bound $clock_leaf_buffer $clock_macro_margin_um
+buffer_branch_registers [expr {$clock_cluster_diameter / 2.0}] $clock_cluster_diameter $clock_leaf_buffer
 
 # Clock buffers that CTS put in a bank channel stay there
 join_channel_groups

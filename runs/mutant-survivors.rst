@@ -129,3 +129,10 @@ inverter on line 20 of ``rtl/mrp_clock_gate.sv`` that loads
 ``u_clocks.u_engine_gate.reset_seen``, as its entry in ``mutants.csv`` states.
 It therefore holds the engine gate open, not bank gate 0, and no other gate.
 The mutant check ran every bench run with it and all of them passed.
+
+On RTL ``298d059`` (runs ``signoff-5`` and ``bench-2``) the tool lists four
+survivors, 3, 12, 27 and 107. Its note on 107 reads "``load[3]`` stuck at 1
+as the condition of ``if (load[6]) begin``" in the quantizer's
+``sum_row``, which forces the stage-6 load every cycle, the mutant studied
+above as 106 under the numbering of the earlier RTL. Survivors 26 and 109
+are not among them.

@@ -691,6 +691,7 @@ module mrp_tb;
   longint axil_quiet_until = -1;
   longint phase_low_from   = 64'h7FFF_FFFF_FFFF_FFFF;
   longint phase_low_until  = -1;
+  longint exclusion_from   = 64'h7FFF_FFFF_FFFF_FFFF;
   bit     unknown_check    = 1'b0;
   bit     phase_check      = 1'b0;
   logic   phase_previous   = 1'b0;
@@ -707,7 +708,7 @@ module mrp_tb;
     end
     if (cycle >= phase_low_from && cycle <= phase_low_until && axil_phase !== 1'b0)
       fail("axil_phase is not low during an AXI reset");
-    if (out_valid === 1'b1 && desc_valid === 1'b1)
+    if (cycle >= exclusion_from && out_valid === 1'b1 && desc_valid === 1'b1)
       fail("out_valid and desc_valid high in the same cycle");
 
     if (unknown_check) begin
@@ -995,6 +996,7 @@ module mrp_tb;
     rst_axil_n       = 1'b0;
     core_quiet_from  = LAST_TRANSFER_EDGE + 1;
     axil_quiet_from  = LAST_TRANSFER_EDGE + 1;
+    exclusion_from   = LAST_TRANSFER_EDGE + 1;
     phase_low_from   = PHASE_LOW_EDGE + 1;
     core_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
     axil_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Port arc table of the integration notes, from the block's timing models.
 
-Usage: python3 scripts/port_arcs.py [VIEWS_DIR]   (default build/mrp/views)
+Usage: python3 scripts/port_arcs.py [--clock] [VIEWS_DIR]   (default build/mrp/views)
 
 Reads mrp_SS.lib, mrp_TT.lib and mrp_FF.lib as written by make views and
 prints the table of section 7 of the integration notes: for each group of
 ports the range over its ports of the worse of the rise and fall values, in
 ps, of setup and hold against clk and of clock-to-output at a load of 5 fF.
 It stops with an error on a model that it cannot read whole, on a port of no
-group and on a group without arcs.
+group and on a group without arcs. With --clock it prints instead the table
+of section 4.1: the clock-tree path arcs of the clk pin, minimum and maximum,
+each as the range of its rise and fall values.
 """
 
 import re
@@ -135,8 +137,45 @@ def span(values):
     return f"{low}" if low == high else f"{low}..{high}"
 
 
+def clock_table(models):
+    """Rows of the clk pin's clock-tree path arcs at each corner."""
+    cells = []
+    for label, wanted in (("Minimum, rise and fall", "min_clock_tree_path"),
+                          ("Maximum, rise and fall", "max_clock_tree_path")):
+        row = [label]
+        for corner in CORNERS:
+            clock = models[corner].get("clk")
+            if clock is None:
+                sys.exit(f"no clk pin in the model of {corner}")
+            found = [a for a in clock["arcs"] if a["type"] == wanted]
+            if len(found) != 1:
+                sys.exit(f"{corner}: {len(found)} {wanted} arcs on clk")
+            values = [at_load(found[0]["tables"][n]) for n in ("cell_rise", "cell_fall")
+                      if n in found[0]["tables"]]
+            if len(values) != 2:
+                sys.exit(f"{corner}: {wanted} without rise and fall")
+            low, high = round(min(values)), round(max(values))
+            row.append(f"{low}-{high}")
+        cells.append(row)
+    return [["Arc of ``clk`` (ps)", *CORNERS]], cells
+
+
+def print_table(header, cells):
+    widths = [max(len(r[i]) for r in cells + header) for i in range(len(header[0]))]
+    rule = "  ".join("=" * w for w in widths)
+    print(rule)
+    print("  ".join(h.ljust(w) for h, w in zip(header[0], widths)).rstrip())
+    print(rule)
+    for row in cells:
+        print("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
+    print(rule)
+
+
 def main():
-    views = Path(sys.argv[1] if len(sys.argv) > 1 else "build/mrp/views")
+    arguments = sys.argv[1:]
+    clock = "--clock" in arguments
+    arguments = [a for a in arguments if a != "--clock"]
+    views = Path(arguments[0] if arguments else "build/mrp/views")
     models = {}
     for corner in CORNERS:
         path = views / f"mrp_{corner}.lib"
@@ -147,6 +186,10 @@ def main():
     for corner in CORNERS[1:]:
         if set(models[corner]) != names:
             sys.exit(f"the models of SS and {corner} have different ports")
+
+    if clock:
+        print_table(*clock_table(models))
+        return
 
     # Every port with an arc belongs to a row
     for name, port in models["SS"].items():
@@ -173,14 +216,7 @@ def main():
                 row.append(span(values))
         cells.append(row)
 
-    widths = [max(len(r[i]) for r in cells + [["Ports", "Arc", *CORNERS]]) for i in range(5)]
-    rule = "  ".join("=" * w for w in widths)
-    print(rule)
-    print("  ".join(h.ljust(w) for h, w in zip(["Ports", "Arc", *CORNERS], widths)).rstrip())
-    print(rule)
-    for row in cells:
-        print("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
-    print(rule)
+    print_table([["Ports", "Arc", *CORNERS]], cells)
 
 
 if __name__ == "__main__":

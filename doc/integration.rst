@@ -372,8 +372,10 @@ placed inside the outline.
 10 Open items
 =============
 
-The sign-off misses of ``signoff-5`` on the routed layout of ``route-4``
-are listed below. Setup, data slew and the ``rtl`` check are met in that
+The sign-off misses of ``signoff-5`` on the routed layout of ``route-4``,
+from which the views were built, are listed below. The later run
+``signoff-6`` on ``route-5`` misses setup on ``axil_phase`` and hold in mode
+``shift`` only (``signoff/pending``); its views have not been built. Setup, data slew and the ``rtl`` check are met in that
 run.
 
 ==================  ==========================================================

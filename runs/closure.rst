@@ -641,3 +641,122 @@ Weaknesses seen and left in the flow of ``route-4``:
   changes, and the stamps of the tree and of global routing were renewed
   by hand (see above); a clean ``make signoff`` of the committed flow has
   not been run.
+
+12 The tree's causes: route-5
+-----------------------------
+
+Three misses of ``signoff-5`` arose at the tree, and each is now fixed
+there (commits ``c11bfa6`` and ``af84288``), judged first on a tree built
+from the placement of ``place-5``:
+
+* Clock gates cloned by place. The tree builder moves each clock gate to
+  the centre of its sinks. The 72 registers of ``_113430_`` stood in three
+  places that the bin queue and the south bank row keep apart (29 west of
+  the queue, 34 in the pocket between banks 10 and 11, 9 east of it), so
+  the gate went to (121.7, 41.3) um in the pocket and its own net ran round
+  the queue. Before the tree, the sinks of each gate are now joined into
+  places (sinks within 15 um with no macro between them; a place of fewer
+  than 4 sinks joins the nearest), and each place past the largest gets a
+  clone of the gate on the same clock, enable and test enable. On
+  ``place-5`` that cloned 46 gates into 63 clones. ``_113430_`` keeps the
+  34 pocket registers at (127.7, 31.1) um, and its clones stand west and
+  east of the queue at (104.8, 48.9) and (141.4, 58.3) um. The divider's
+  gate, the source of ``axi_clk``, is never cloned.
+* Late port registers moved up the tree. After the tree, each ungated port
+  register more than 25 ps after the mean arrival of the 462 port
+  registers moves to the free-tree net within 60 um whose arrival brings
+  it nearest the mean (the best of four trials on the placement estimate;
+  a gain under 5 ps is undone). Reset and scan ports have no budget on the
+  clock and are left out. ``axil_phase_reg`` moved from 671.0 ps to
+  545.1 ps against a mean of 568.9 ps, on ``delaynet_88_clk``.
+* Registers on branch nets. The tree builder left
+  ``u_in_link.next_index[1]_reg``, which joined no cluster, on a
+  ``BUFx16f`` branch net among 11 leaf buffers, 96 um from its driver:
+  the one clock slew miss of ``signoff-5``. A register on a net of leaf
+  buffers farther than half the cluster diameter from the driver now gets
+  a ``BUFx4`` leaf of its own, at the depth of its neighbours (2 nets on
+  the tree of ``route-5``).
+
+Run ``route-5`` is one ``make signoff THREADS=12 SIGNOFF_ARGS=--record``
+from a clean checkout with an empty build folder, started on ``af84288``.
+Commit ``7d065f3`` (the bench's power-on window, the pending list and
+records, no input of any flow stage) was pulled into the checkout at
+04:32 UTC, during the tree stage and before any stage that reads those
+files, so every stage ran on the content of ``7d065f3``. Figures of the
+flow's timer (setup at SS, hold at FF):
+
+=================================  =========================================
+Step                               Result
+=================================  =========================================
+Placement (``place-6``)            setup +10.3 ps, 26,528 um2, as ``place-5``
+Tree (``cts-7``)                   46 gates cloned (63 clones); 15 leaves
+                                   split (22 copies; ``cts-6``: 29, 38);
+                                   2 branch registers given a leaf buffer;
+                                   ``axil_phase_reg`` moved; setup +0.1 ps
+                                   (``cts-6``: -5.2); hold +4.6 ps with
+                                   11,589 buffers (11,426)
+Hold before global routing         +19.8 ps or more in every session (1,542
+                                   buffers in ``shift`` at FF, 356 at SS;
+                                   ``route-4``: 1,147 and 178)
+Repair on the first route          1,901 slew misses (901 cells resized,
+                                   2,642 buffers); setup -165.2 ps to
+                                   -1.3 ps against its 30 ps margin, the
+                                   rest of the block +30 ps or more
+Hold again                         ``shift`` at FF 167 buffers, ``shift`` at
+                                   SS 2, ``func`` none; +20.0 ps or more
+Final route                        no overflow; no detoured leaf with sinks
+                                   past a macro (7 listed, guides of 61 to
+                                   165 um for pins within 10 to 53 um);
+                                   197 slew misses repaired; setup -65.7 ps
+                                   to -14.3 ps, on ``axil_phase`` alone;
+                                   30,169 um2
+=================================  =========================================
+
+The one setup miss comes from the port-register move. The move's best of
+four trials put ``axil_phase_reg`` 23.8 ps before the mean. The port's
+budget (``-max 800``, ``-min 0`` against the mean arrival) then asked for
+hold delay at the port, and the tree's hold repair put 9 buffers on the
+path from ``QN`` to the port (11 after the repair before global routing),
+which the setup repair on the final route could not take back. A move must
+aim at the mean from above, within the bound, and not before it.
+
+``route-5`` routed clean: 0 markers after 7,078 s for the stage at 12
+threads (37,167 markers after iteration 0, 5,463 after iteration 1), 45.8
+GB at the peak. The whole ``make signoff`` took 4 h 22 min (wall clock,
+46.9 GB maximum resident), sign-off run and own checks included. Its
+sign-off run ``signoff-6`` (``runs/signoff.rst`` section 6) against
+``signoff-5``:
+
+=======================  ===================  ===================
+Class                    ``signoff-5``        ``signoff-6``
+                         (``route-4``)        (``route-5``)
+=======================  ===================  ===================
+Setup, SS                +4.5 ps              -37.4 ps, 1 endpoint
+                                              (``axil_phase``)
+Hold, ``func``           -45.9 ps at SS,      -0.3 ps at FF,
+                         103 endpoints at FF  1 endpoint
+Hold, ``shift``          -45.9 ps at SS,      -65.7 ps at SS,
+                         150 endpoints at FF  47 endpoints at FF
+Clock slew, TT           85.4 ps, 1 pin       met
+Port skew, SS            60.7 ps              met
+``gatesim``              final netlist,       met
+                         second start
+=======================  ===================  ===================
+
+The clones took away the hold misses behind the gate in the pocket, the
+branch-register leaf and the port-register move took away the clock slew
+and port skew misses, and the bench's power-on window took away the
+``gatesim`` miss. Two classes are open. The setup miss on ``axil_phase``
+is the move's overshoot described above. The hold misses of mode
+``shift`` on the AXI4-Lite inputs (``axil_bready`` to
+``u_regs.axil_bvalid_reg/D`` and others) are the class of ``signoff-3``
+again and were not read to their cause in this session.
+
+Weaknesses seen and left in the flow of ``route-5``:
+
+* The port-register move aims at the nearest arrival to the mean, which
+  can lie before it (above).
+* The split at the tree still puts all the sinks past a macro of a leaf
+  that is not wide into one group.
+* ``duplicates`` reports the net moves of the split procedures and of the
+  branch-register leaf as one repeated shape.

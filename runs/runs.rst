@@ -68,4 +68,11 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``grt-4``              298d059     global rt  +14.0     0         +19.8  none      n/a      30,043    ``closure.rst``
 ``route-4``            298d059     routed     n/a       n/a       n/a    none      0        30,043    ``closure.rst``
 ``signoff-5``          298d059     sign-off   +4.5      0         -45.9  n/a       n/a      n/a       ``signoff.rst``
+``bench-2``            7d065f3     bench      n/a       n/a       n/a    n/a       n/a      n/a       ``signoff.rst``
+``gatesim-1``          7d065f3     gatesim    n/a       n/a       n/a    n/a       n/a      n/a       ``signoff.rst``
+``place-6``            7d065f3     placed     +10.3     0         n/a    n/a       n/a      26,528    ``closure.rst``
+``cts-7``              7d065f3     tree       +0.1      0         +4.6   n/a       n/a      27,401    ``closure.rst``
+``grt-5``              7d065f3     global rt  -14.3     -14.3     +20.0  none      n/a      30,169    ``closure.rst``
+``route-5``            7d065f3     routed     n/a       n/a       n/a    none      0        30,169    ``closure.rst``
+``signoff-6``          7d065f3     sign-off   -37.4     -37.4     -65.7  n/a       n/a      n/a       ``signoff.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

@@ -445,3 +445,41 @@ cycles), four-state reset, scan flush of all 16 chains from two random
 starts, SLVT share 0.66% (877 of 132,617 cells), outline, and idle power
 3.47% (0.868 mW against 25.010 mW). ``make signoff`` exited 1 on the
 sign-off verdict.
+
+6 Run ``signoff-6``: the routed layout of ``route-5``
+-----------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from a clean checkout
+with an empty build folder (content of commit ``7d065f3``, as
+``runs/closure.rst`` section 12 describes), 4 h 22 min in all. It ran
+``signoff run signoff/mrp.toml -j 12 -D layout=6_final --record`` with
+signoff 1.6d (its last item ended at 1,226 s), then the own checks.
+Verdict::
+
+  SIGNOFF FAIL mrp (not signed off): 26 passed; failed: clocks; open:
+  slack; not applicable: lock, frozen, antenna, levels, faults, record
+
+``clocks`` failed only on its stale pending row (``nothing fails under the
+pending row mrp:clocks: remove the row``): clock slew and port skew are
+met. The row was removed. Timing, with the tool's lines::
+
+  fail output_setup/func/SS: -0.037434 ns (at least 0),
+    u_clocks.axil_phase_reg/QN to axil_phase; 1 of 239 endpoints miss
+  fail hold/func/FF: -0.000317 ns (at least 0),
+    u_out_link.completion_error[0]_reg/QN to
+    u_regs.done_pending_error[0]_reg/D; 1 of 40313 endpoints miss
+  fail hold/shift/SS: -0.065732 ns (at least 0), axil_bready to
+    u_regs.axil_bvalid_reg/D; 46 of 40329 endpoints miss
+  fail hold/shift/TT: -0.051616 ns; 45 of 40329 endpoints miss
+  fail hold/shift/FF: -0.046457 ns; 47 of 40329 endpoints miss
+
+``gatesim`` passed 24 of 24 items with the bench's power-on window (run
+``gatesim-1`` had passed the same on ``route-4``; ``bench-2`` passed bench,
+mutants and coverage on the changed bench). Power on the workload at TT is
+125.1 mW and the wire length 905,534 um. The own checks passed: latency
+(every read at 4 cycles), four-state reset, scan flush of all 16 chains
+from two random starts, SLVT share 0.66% (878 of 133,726 cells), outline,
+and idle power 4.55% (1.180 mW against 25.958 mW). ``make signoff`` exited
+2 on the sign-off verdict. ``make views`` and ``signoff run --release``
+were not run on this layout in this session.
+

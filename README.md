@@ -13,12 +13,12 @@ project's own Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/mrp-final.png)
 
-The picture shows run `route-4` (see `runs/runs.rst` and `runs/closure.rst`
-section 11): the routed and filled layout from an empty build folder (RTL
-commit `298d059`, flow of commit `1e6d6f8`), with buffer 0 as the north row
-of banks, buffer 1 as the south row, the bin queue above the south row, the
-band of logic between them, and the link pins spread over the west and east
-edges by the written pin plan.
+The picture shows run `route-5` (see `runs/runs.rst` and `runs/closure.rst`
+section 12): the routed and filled layout of one `make signoff` from a clean
+checkout with an empty build folder (content of commit `7d065f3`), with
+buffer 0 as the north row of banks, buffer 1 as the south row, the bin queue
+above the south row, the band of logic between them, and the link pins
+spread over the west and east edges by the written pin plan.
 
 ## Targets and results
 
@@ -27,38 +27,30 @@ measured figure, the commit and run that produced it, and what is still open.
 The block is not signed off. The RTL was frozen at commit `0248209` and
 changed once after freeze, at `298d059`, to drop a constant and a dead
 register bit that the `rtl` check could not match (`runs/rtl-freeze.rst`).
-The outline is 255.0 um x 209.0 um (53,295 um2). The last whole sign-off run
-(`signoff-5` on the routed layout of `route-4`, `runs/signoff.rst` section
-5) passes every item but four: hold misses by up to 45.9 ps, on the
-registers behind one clock gate that stands in the pocket below the bin
-queue; one port register (`axil_phase_reg`) is 10.7 ps over the port skew
-limit; one clock pin is over the clock slew limit at TT; and the final
-netlist fails the gate-level bench from its second random start, at cycle 1,
-on a bench check of a state that the specification leaves unknown until the
-fourth edge of the power-on reset. Setup is met (+4.5 ps) and no data pin
-breaks the slew limit. The open items are listed in `signoff/pending`.
-`route-4` is the flow with the causes that the ECO rounds had repaired
-after routing moved before detailed routing (`runs/closure.rst` section
-11); its tree and global-routing stamps were renewed by hand after the
-final global-routing step was run again, so it is not one timed `make
-signoff` of a single commit. The build folder of the ECO rounds `eco-4` and
-`eco-5` was lost with the machine, and `eco-5` has no sign-off run. The
-hand-off views were built from `route-4` with the parasitics of `signoff-5`
-(`make views`, then `make check-views`: 24 checks passed), and the port arc
-table of `doc/integration.rst` was generated from them. Release 1.0 has not
-been built.
+The outline is 255.0 um x 209.0 um (53,295 um2). The last whole sign-off
+run is `signoff-6` on the routed layout of `route-5` (`runs/signoff.rst`
+section 6), one `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a
+clean checkout with an empty build folder that took 4 h 22 min. It passes
+every item but two classes: setup misses by 37.4 ps at SS on the one path
+from `axil_phase_reg` to the `axil_phase` port, and hold misses in mode
+`shift` by up to 65.7 ps on AXI4-Lite inputs (47 endpoints at FF) and in
+mode `func` by 0.3 ps on one endpoint. Clock slew, port skew and the
+gate-level bench are met. The open items are listed in `signoff/pending`.
+The hand-off views in `doc/integration.rst` are still those of `route-4`,
+and `signoff run --release` has not been run, so release 1.0 has not been
+marked.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-5` (bench on RTL; gatesim passed on the synthesized netlist, failed on the final one from its second start, see the gatesim row), RTL `298d059` | met |
-| Setup at SS with OCV, `func` | slack at least 0 | +4.5 ps at SS (+71.8 ps at TT, +92.7 ps at FF) | `signoff-5` on run `route-4`, RTL `298d059`, flow `1e6d6f8` | met |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | -45.9 ps at SS, -43.8 ps at FF (103 endpoints at FF in `func`, 150 in `shift`): the registers of `u_xbar.queue_row[11]`, `queue_data[10]` and `[11]` behind one clock gate in the pocket below the bin queue | `signoff-5` on run `route-4` | missed; the gate is to be kept out of that pocket before the tree |
-| Slew | 320 ps data | no pin over at any corner | `signoff-5` on run `route-4` | met |
-| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 1 clock pin at 85.4 ps at TT (`u_in_link.next_index[1]_reg`); port skew 60.7 ps at SS on `u_clocks.axil_phase_reg` | `signoff-5` on run `route-4` | missed |
+| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-6` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
+| Setup at SS with OCV, `func` | slack at least 0 | -37.4 ps at SS on `axil_phase_reg` to `axil_phase` (1 endpoint) | `signoff-6` on run `route-5`, commit `7d065f3` | missed; the tree's port-register move overshoots the mean |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | `shift`: -65.7 ps at SS, -46.5 ps at FF (47 endpoints, AXI4-Lite inputs); `func`: -0.3 ps at FF (1 endpoint) | `signoff-6` on run `route-5` | missed |
+| Slew | 320 ps data | no pin over at any corner | `signoff-6` on run `route-5` | met |
+| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | met | `signoff-6` on run `route-5` | met |
 | RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-5` on run `route-4` | met |
-| Gate-level bench | every test passes on the synthesized and final netlists | synthesized netlist passes; final netlist fails all 12 tests from the second random start at cycle 1 (`out_valid` and `desc_valid` high together before the power-on reset reaches them) | `signoff-5` on run `route-4` | missed; the bench check runs in a window that the specification leaves unknown |
-| SLVT share | at most 25% of cells | 0.66% (877 of 132,617 cells) | `make slvt-share` on run `route-4` | met |
-| Idle power | at most 15% of full-load cell power | 3.47% (0.868 mW idle, 25.010 mW on the workload, standard cells at TT) | `make idle-power` on run `route-4` | met |
+| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start | `signoff-6` on run `route-5` | met |
+| SLVT share | at most 25% of cells | 0.66% (878 of 133,726 cells) | `make slvt-share` on run `route-5` | met |
+| Idle power | at most 15% of full-load cell power | 4.55% (1.180 mW idle, 25.958 mW on the workload, standard cells at TT) | `make idle-power` on run `route-5` | met |
 | Static IR drop | at most 3% per rail | 1.58% (11.0 mV) | `signoff-5` on run `route-4` | met (estimate: SRAM power as stated) |
 | Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency`, RTL `298d059` | met |
 | Write latency, farthest bank | at most 4 cycles | 4 cycles (28,821 writes at 3, 4,161 at 4) | `make latency`, RTL `298d059` | met |
@@ -111,7 +103,7 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
 takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
-Measured for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
+Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
 synthesis, 19 for placement, 10 for the tree and its hold repair, 11 for the
 clock and hold repairs before global routing, 40 for the first global route
 and its repairs, 4 for the second hold sessions, 17 for the final global

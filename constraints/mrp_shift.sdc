@@ -15,8 +15,17 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Shift mode: scan_en at 1 selects the scan inputs and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan_en at 1 selects the scan inputs and opens every clock gate.
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+# so with scan_en held here the port budgets below would be measured on the
+# ungated registers alone: in route-5 that mean lay some 90 ps after the mean
+# of all registers that sign-off measures, and the flow's hold repair missed
+# the AXI4-Lite inputs by that much. The flow's sessions set
+# ::scan_en_free to 1 before reading this file and leave scan_en free;
+# sign-off does not, and holds it at 1.
+if {!([info exists ::scan_en_free] && $::scan_en_free)} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -86,11 +86,14 @@ set_routing
 dont_use_cells
 set_max_fanout $max_fanout [current_design]
 set ::clock_tree_built 1
+# As in hold repair before routing: in mode shift a clock gate whose test
+# enable is held at 1 passes no edge in OpenSTA, and its registers would go
+# untimed, while sign-off times them. The shift constraints leave scan_en
+# free themselves when asked, so that the mean clock arrival of their port
+# budgets covers those registers as sign-off's does.
+set ::scan_en_free [expr {$eco_step eq "hold"}]
 read_sdc [expr {$eco_mode eq "shift" ? $shift_sdc : $flow_sdc}]
-if {$eco_step eq "hold"} {
-  # As in hold repair before routing: in mode shift a clock gate whose test
-  # enable is held at 1 passes no edge in OpenSTA, and its registers would
-  # go untimed, while sign-off times them
+if {$eco_step eq "hold" && $eco_mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
 

@@ -23,15 +23,19 @@ set_parasitics
 set_routing
 dont_use_cells
 
-set ::clock_tree_built 1
-read_sdc [expr {$hold_mode eq "shift" ? $shift_sdc : $flow_sdc}]
-
 # scan_en is left free in both modes. In mode func the shift paths then get
 # hold repair too. In mode shift a clock gate whose test enable is held at 1
 # passes no edge here, so the registers behind the gates would go untimed,
-# while sign-off times them.
-unset_case_analysis [get_ports scan_en]
+# while sign-off times them; the shift constraints then leave scan_en free
+# themselves, before they measure the mean clock arrival that the port
+# budgets count from, which is measured on this session's parasitics.
 estimate_parasitics -placement
+set ::clock_tree_built 1
+set ::scan_en_free 1
+read_sdc [expr {$hold_mode eq "shift" ? $shift_sdc : $flow_sdc}]
+if {$hold_mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 set cells_before [llength [[ord::get_db_block] getInsts]]
 report_to hold_before_[file rootname $hold_output].txt {

@@ -348,8 +348,13 @@ proc plain_tree_net {net} {
 # end of a long parent net (route-4: axil_phase_reg 60.7 ps after the mean
 # of the port registers, against a limit of 50). Each ungated port register
 # later than the mean by more than the bound moves to the free-tree net,
-# driven within the reach, that brings it nearest the mean; a move that
-# gains less than 5 ps is undone.
+# driven within the reach, that brings it to the mean from above: a trial
+# counts only if it lands at or after the mean, since a register moved
+# ahead of the mean takes hold buffers on its port path (route-5:
+# axil_phase_reg moved to 23.8 ps before the mean, the hold repair then put
+# 11 buffers on the path to its port, and setup failed there by 37.4 ps).
+# Of the trials that count, the one nearest the mean wins; a move that
+# gains less than 5 ps, or with no trial that counts, is undone.
 proc balance_port_registers {bound_ps reach_um skip} {
   set arrivals [port_register_arrivals $skip]
   if {![dict size $arrivals]} {
@@ -381,17 +386,18 @@ proc balance_port_registers {bound_ps reach_um skip} {
       lassign [[$driver getInst] getLocation] u v
       if {[microns [expr {abs($u - $x) + abs($v - $y)}]] > $reach_um} continue
       set estimate [expr {[clock_arrival [iterm_pin $driver]] + $leaf_delay}]
+      if {$estimate < $target - 10} continue
       lappend candidates [list [expr {abs($estimate - $target)}] $net]
     }
-    set best [list [expr {abs($arrival - $target)}] $home $arrival]
+    set best [list [expr {$arrival - $target}] $home $arrival]
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
       set net [lindex $candidate 1]
       $clock_input disconnect
       $clock_input connect $net
       estimate_parasitics -placement
       set trial [clock_arrival $pin]
-      if {abs($trial - $target) < [lindex $best 0]} {
-        set best [list [expr {abs($trial - $target)}] $net $trial]
+      if {$trial >= $target && $trial - $target < [lindex $best 0]} {
+        set best [list [expr {$trial - $target}] $net $trial]
       }
     }
     lassign $best - net trial

@@ -347,15 +347,45 @@ proc plain_tree_net {net} {
 # The split of wide leaves can leave an ungated port register at the far
 # end of a long parent net (route-4: axil_phase_reg 60.7 ps after the mean
 # of the port registers, against a limit of 50). Each ungated port register
-# later than the mean by more than the bound moves to the free-tree net,
+# later than the mean by more than the bound moves to a free-tree net,
 # driven within the reach, that brings it to the mean from above: a trial
 # counts only if it lands at or after the mean, since a register moved
 # ahead of the mean takes hold buffers on its port path (route-5:
 # axil_phase_reg moved to 23.8 ps before the mean, the hold repair then put
 # 11 buffers on the path to its port, and setup failed there by 37.4 ps).
+# A net that brings the register ahead of the mean is tried again through
+# a leaf buffer of its own beside the register, which adds one stage.
 # Of the trials that count, the one nearest the mean wins; a move that
 # gains less than 5 ps, or with no trial that counts, is undone.
-proc balance_port_registers {bound_ps reach_um skip} {
+proc port_trial {clock_input pin net buffer} {
+  set block [ord::get_db_block]
+  $clock_input disconnect
+  if {$buffer eq ""} {
+    $clock_input connect $net
+    estimate_parasitics -placement
+    return [list [clock_arrival $pin] {}]
+  }
+  lassign [[$clock_input getInst] getLocation] x y
+  set leaf [odb::dbNet_create $block port_balance_trial]
+  $leaf setSigType CLOCK
+  $clock_input connect $leaf
+  set inst [place_buffer port_balance_trial_buffer $buffer $net $leaf $x $y]
+  estimate_parasitics -placement
+  return [list [clock_arrival $pin] [list $inst $leaf]]
+}
+
+proc port_trial_undo {clock_input added} {
+  if {![llength $added]} {
+    return
+  }
+  lassign $added inst leaf
+  $clock_input disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $leaf
+}
+
+proc balance_port_registers {bound_ps reach_um skip buffer} {
+  set block [ord::get_db_block]
   set arrivals [port_register_arrivals $skip]
   if {![dict size $arrivals]} {
     error "no port registers found on clk"
@@ -386,29 +416,41 @@ proc balance_port_registers {bound_ps reach_um skip} {
       lassign [[$driver getInst] getLocation] u v
       if {[microns [expr {abs($u - $x) + abs($v - $y)}]] > $reach_um} continue
       set estimate [expr {[clock_arrival [iterm_pin $driver]] + $leaf_delay}]
-      if {$estimate < $target - 10} continue
+      if {$estimate < $target - 2 * $bound_ps || $estimate > $arrival - 5} continue
       lappend candidates [list [expr {abs($estimate - $target)}] $net]
     }
-    set best [list [expr {$arrival - $target}] $home $arrival]
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+    set best [list [expr {$arrival - $target}] $home $arrival {}]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
       set net [lindex $candidate 1]
-      $clock_input disconnect
-      $clock_input connect $net
-      estimate_parasitics -placement
-      set trial [clock_arrival $pin]
-      if {$trial >= $target && $trial - $target < [lindex $best 0]} {
-        set best [list [expr {$trial - $target}] $net $trial]
+      foreach way [list {} $buffer] {
+        lassign [port_trial $clock_input $pin $net $way] trial added
+        port_trial_undo $clock_input $added
+        puts [format "Port registers: %s trial on %s%s: %.1f ps" [$inst getName] [$net getName] \
+          [expr {$way eq "" ? "" : " through $way"}] $trial]
+        if {$trial >= $target && $trial - $target < [lindex $best 0]} {
+          set best [list [expr {$trial - $target}] $net $trial $way]
+        }
+        if {$trial >= $target} break
       }
     }
-    lassign $best - net trial
+    lassign $best - net trial way
     if {$arrival - $trial < 5} {
       set net $home
-      set trial $arrival
+      set way {}
     }
     $clock_input disconnect
-    $clock_input connect $net
+    if {$way eq ""} {
+      $clock_input connect $net
+    } else {
+      set name port_balance_$moved
+      set leaf [odb::dbNet_create $block $name]
+      $leaf setSigType CLOCK
+      $clock_input connect $leaf
+      place_buffer ${name}_buffer $way $net $leaf $x $y
+    }
     estimate_parasitics -placement
-    puts [format "Port registers: %s from %.1f ps to %.1f ps on %s" [$inst getName] $arrival [clock_arrival $pin] [$net getName]]
+    puts [format "Port registers: %s from %.1f ps to %.1f ps on %s%s" [$inst getName] $arrival \
+      [clock_arrival $pin] [$net getName] [expr {$way eq "" ? "" : " through a $way"}]]
     if {$net ne $home} {
       incr moved
     }

@@ -70,7 +70,7 @@ read_sdc $flow_sdc
 unset_case_analysis [get_ports scan_en]
 
 # Ungated port registers at the far end of a long tree net
-balance_port_registers $port_balance_bound_ps $port_balance_reach_um $port_balance_skip
+balance_port_registers $port_balance_bound_ps $port_balance_reach_um $port_balance_skip $clock_leaf_buffer
 
 write_db $build_dir/4_1_tree.odb
 report_to cts_clock_tree.txt {

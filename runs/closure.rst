@@ -760,3 +760,82 @@ Weaknesses seen and left in the flow of ``route-5``:
   that is not wide into one group.
 * ``duplicates`` reports the net moves of the split procedures and of the
   branch-register leaf as one repeated shape.
+
+13 The mean of mode shift and the port-register move: route-6
+--------------------------------------------------------------
+
+Both open classes of ``signoff-6`` were read to their cause on the
+databases of ``route-5`` and fixed where they arise (commits ``fd8619f``,
+``7249841`` and ``22d09f8``).
+
+* Hold in mode ``shift`` on the AXI4-Lite inputs. The shift constraints
+  count every port budget from the register nearest the mean clock arrival
+  of ``scan_clk`` (``at_mean_arrival``), which is chosen when the
+  constraints are read. The flow's hold sessions read them with
+  ``scan_en`` held at 1 and freed it only afterwards. OpenSTA passes no
+  edge through a clock gate whose test enable is held at 1, so at that
+  moment only the ungated registers were clocked: their mean lay at
+  580.3 ps at SS on the sign-off extraction of ``route-5``, against
+  494.3 ps over every register, and the chosen reference was
+  ``u_clocks.u_core_reset_sync.u_sync.sync_stage1_reg/CLK`` (558.7 ps
+  early at SS). Sign-off times the gated registers and chose
+  ``u_sorter.park_data[0][58]_reg/CLK`` (457.8 ps early at SS). The
+  flow's timer then read +35.2 ps on ``axil_bready`` to
+  ``u_regs.axil_bvalid_reg/D`` on the routed database with the sign-off
+  extraction at SS, where sign-off read -65.7 ps. The AXI registers are
+  clocked behind the divider's gate at 602 ps early at SS, some 110 ps
+  after the reference that sign-off chooses. The shift constraints now
+  leave ``scan_en`` free when the flow asks for it (``::scan_en_free``),
+  and the hold session estimates the placement parasitics before it reads
+  them. On the global-route database of ``route-5`` the flow's timer then
+  reads -65.5 ps on that path at SS, where sign-off read -65.7 ps.
+* Setup on ``axil_phase``. The port-register move now counts a trial only
+  if it lands at or after the mean, and keeps the nearest of those.
+
+  With trials limited so, the first tree of this run (commit ``7249841``)
+  found no net for ``axil_phase_reg``: on the tree of ``place-7`` it stood
+  at 671.0 ps against a mean of 568.9 ps, as in ``route-5``, and the
+  earlier nets within reach bring it to 545.1 ps (``delaynet_88_clk``) and
+  521.2 ps (``delaynet_87_clk``), both ahead of the mean, so it stayed
+  102 ps late. A net that brings the register ahead
+  of the mean is now tried again through a ``BUFx4`` leaf of its own beside
+  the register (commit ``22d09f8``), and ``axil_phase_reg`` lands at
+  571.0 ps on ``delaynet_88_clk`` through that buffer, 2.1 ps after the
+  mean.
+
+Run ``route-6`` is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from
+a clean checkout with an empty build folder, started at 09:48 UTC on
+``7249841``. It was stopped at 10:11 UTC in the tree stage, once the
+port-register move had moved nothing, and started again at 10:15 UTC on
+``22d09f8`` over the same build folder; make kept synthesis, floorplan and
+placement, whose inputs the new commit does not change, and ran every
+stage from the tree on. It is therefore one build from an empty folder in
+two invocations of make, not one.
+
+Figures of the flow's timer so far (setup at SS, hold at FF unless
+named):
+
+=================================  =========================================
+Step                               Result
+=================================  =========================================
+Placement (``place-7``)            setup +10.3 ps, 26,528 um2, as ``place-6``
+Tree (``cts-8``)                   46 gates cloned (63 clones); 15 leaves
+                                   split (22 copies); 2 branch registers
+                                   given a leaf buffer; ``axil_phase_reg``
+                                   moved through a leaf buffer to 571.0 ps;
+                                   setup +0.1 ps; hold +4.6 ps with 11,764
+                                   buffers (``cts-7``: 11,589)
+Hold before global routing         ``shift`` at SS -102.8 ps before repair
+                                   (``route-5``: -29.3 ps, 356 buffers),
+                                   228 buffers, +20.6 ps; ``shift`` at FF
+                                   -6.4 ps, 1,230 buffers, +19.8 ps;
+                                   ``func`` at SS none, +20.6 ps; ``func``
+                                   at FF 5 buffers, +20.0 ps
+=================================  =========================================
+
+With the reference pin at the mean of every register, the shift sessions
+put fewer buffers in all (1,458 against 1,898 in ``route-5``): ports into
+registers ahead of the old reference gained hold margin, and the
+AXI4-Lite inputs, whose registers are later, took the buffers that
+sign-off asked for. Run ``route-6`` was in its repair on the first global
+route when this was written.

@@ -31,7 +31,11 @@ those of the ``eco-3`` sessions, its area that of ``signoff-4``. Runs
 ``place-5`` to ``route-4`` (flow of commits ``a6f82f4`` to ``1e6d6f8``,
 ``closure.rst`` section 11) started from an empty build folder; the hold of
 ``grt-4`` is the last of its second one-corner hold sessions (each at least
-+19.8 ps), and its setup that after the repair on the final global route.
++19.8 ps), and its setup that after the repair on the final global route. Runs
+``place-7`` to ``route-6`` (``closure.rst`` section 13) started from an
+empty build folder on ``7249841`` and ran from the tree on at ``22d09f8``;
+``place-7`` was made by the first commit, whose placement inputs the
+second does not change.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -75,4 +79,9 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``grt-5``              7d065f3     global rt  -14.3     -14.3     +20.0  none      n/a      30,169    ``closure.rst``
 ``route-5``            7d065f3     routed     n/a       n/a       n/a    none      0        30,169    ``closure.rst``
 ``signoff-6``          7d065f3     sign-off   -37.4     -37.4     -65.7  n/a       n/a      n/a       ``signoff.rst``
+``place-7``            7249841     placed     +10.3     0         n/a    n/a       n/a      26,528    ``closure.rst``
+``cts-8``              22d09f8     tree       +0.1      0         +4.6   n/a       n/a      27,401    ``closure.rst``
+``grt-6``              22d09f8     global rt  -47.0     -47.0     +20.0  none      n/a      30,131    ``closure.rst``
+``route-6``            22d09f8     routed     n/a       n/a       n/a    none      0        30,131    ``closure.rst``
+``signoff-7``          22d09f8     sign-off   -62.4     -62.4     -12.4  n/a       n/a      n/a       ``signoff.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

@@ -483,3 +483,40 @@ and idle power 4.55% (1.180 mW against 25.958 mW). ``make signoff`` exited
 2 on the sign-off verdict. ``make views`` and ``signoff run --release``
 were not run on this layout in this session.
 
+
+7 Run ``signoff-7``: the routed layout of ``route-6``
+-----------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from a clean checkout
+with an empty build folder, in two invocations of make (the second on
+commit ``22d09f8``, as ``runs/closure.rst`` section 13 describes), 3 h
+44 min for the second. It ran ``signoff run signoff/mrp.toml -j 12 -D
+layout=6_final --record`` with signoff 1.6d, then the own checks.
+Verdict::
+
+  SIGNOFF OPEN mrp (not signed off): 27 passed; open: slack; not
+  applicable: lock, frozen, antenna, levels, faults, record
+
+Every item that failed was under the pending row of ``signoff-6``, whose
+text no longer described it; the row now gives the misses of this run.
+Timing, with the tool's lines::
+
+  fail output_setup/func/SS: -0.062371 ns (at least 0),
+    u_clocks.axil_phase_reg/QN to axil_phase; 1 of 239 endpoints miss
+  fail output_setup/func/TT: -0.000771 ns; 1 of 239 endpoints miss
+  fail hold/func/FF: -0.008537 ns (at least 0),
+    u_engine.u_xbar.queue_data[8][121]_reg/QN to
+    u_engine.u_xbar.queue_data[8][55]_reg/SI; 14 of 40313 endpoints miss
+  fail hold/shift/SS: -0.012449 ns, scan_in[9] to
+    u_engine.u_xbar.queue_row[0][15]_reg/SI; 1 of 40329 endpoints miss
+  fail hold/shift/TT: -0.006447 ns; 1 of 40329 endpoints miss
+  fail hold/shift/FF: -0.008537 ns; 15 of 40329 endpoints miss
+
+Clock slew, port skew, ``gatesim`` (24 of 24), ``rtl`` (7 of 7), drc,
+lvs and IR drop passed. Power on the workload at TT is 125.1 mW, the
+static IR drop 1.58% (11.1 mV, an estimate on the SRAMs' stated power)
+and the wire length 908,110 um. The own checks passed: latency (every
+read at 4 cycles), four-state reset, scan flush of all 16 chains from two
+random starts, SLVT share 0.66% (874 of 133,255 cells), outline, and idle
+power 4.56% (1.184 mW against 25.933 mW). ``make signoff`` exited 2 on
+the sign-off verdict's open item.

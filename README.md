@@ -13,9 +13,10 @@ project's own Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/mrp-final.png)
 
-The picture shows run `route-5` (see `runs/runs.rst` and `runs/closure.rst`
-section 12): the routed and filled layout of one `make signoff` from a clean
-checkout with an empty build folder (content of commit `7d065f3`), with
+The picture shows run `route-6` (see `runs/runs.rst` and `runs/closure.rst`
+section 13): the routed and filled layout of `make signoff` from a clean
+checkout with an empty build folder (commit `22d09f8`, in two invocations
+of make), with
 buffer 0 as the north row of banks, buffer 1 as the south row, the bin queue
 above the south row, the band of logic between them, and the link pins
 spread over the west and east edges by the written pin plan.
@@ -28,30 +29,31 @@ The block is not signed off. The RTL was frozen at commit `0248209` and
 changed once after freeze, at `298d059`, to drop a constant and a dead
 register bit that the `rtl` check could not match (`runs/rtl-freeze.rst`).
 The outline is 255.0 um x 209.0 um (53,295 um2). The last whole sign-off
-run is `signoff-6` on the routed layout of `route-5` (`runs/signoff.rst`
-section 6), one `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a
-clean checkout with an empty build folder that took 4 h 22 min. It passes
-every item but two classes: setup misses by 37.4 ps at SS on the one path
-from `axil_phase_reg` to the `axil_phase` port, and hold misses in mode
-`shift` by up to 65.7 ps on AXI4-Lite inputs (47 endpoints at FF) and in
-mode `func` by 0.3 ps on one endpoint. Clock slew, port skew and the
-gate-level bench are met. The open items are listed in `signoff/pending`.
-The hand-off views in `doc/integration.rst` are still those of `route-4`,
-and `signoff run --release` has not been run, so release 1.0 has not been
-marked.
+run is `signoff-7` on the routed layout of `route-6` (`runs/signoff.rst`
+section 7), `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean
+checkout with an empty build folder, started on `7249841` and, after the
+tree stage's port-register move was corrected, run again from the tree on
+at `22d09f8` over the same folder (3 h 44 min for that second part). Its
+verdict is SIGNOFF OPEN: 27 items pass and `slack` is open. Setup misses by
+62.4 ps at SS on the one path from `axil_phase_reg` to the `axil_phase`
+port, and hold by up to 12.4 ps on scan inputs of the crossbar's queue
+registers (15 endpoints at FF). The AXI4-Lite hold misses of mode `shift`,
+open since `signoff-2`, are closed. The open items are listed in
+`signoff/pending`. Release 1.0 is marked below with the results of
+`signoff run --release` on this layout.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-6` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
-| Setup at SS with OCV, `func` | slack at least 0 | -37.4 ps at SS on `axil_phase_reg` to `axil_phase` (1 endpoint) | `signoff-6` on run `route-5`, commit `7d065f3` | missed; the tree's port-register move overshoots the mean |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | `shift`: -65.7 ps at SS, -46.5 ps at FF (47 endpoints, AXI4-Lite inputs); `func`: -0.3 ps at FF (1 endpoint) | `signoff-6` on run `route-5` | missed |
-| Slew | 320 ps data | no pin over at any corner | `signoff-6` on run `route-5` | met |
-| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | met | `signoff-6` on run `route-5` | met |
-| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-5` on run `route-4` | met |
-| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start | `signoff-6` on run `route-5` | met |
-| SLVT share | at most 25% of cells | 0.66% (878 of 133,726 cells) | `make slvt-share` on run `route-5` | met |
-| Idle power | at most 15% of full-load cell power | 4.55% (1.180 mW idle, 25.958 mW on the workload, standard cells at TT) | `make idle-power` on run `route-5` | met |
-| Static IR drop | at most 3% per rail | 1.58% (11.0 mV) | `signoff-5` on run `route-4` | met (estimate: SRAM power as stated) |
+| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-7` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
+| Setup at SS with OCV, `func` | slack at least 0 | -62.4 ps at SS, -0.8 ps at TT on `axil_phase_reg` to `axil_phase` (1 endpoint) | `signoff-7` on run `route-6`, commit `22d09f8` | missed; hold buffers for internal loads sit on the stem shared with the port path |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | `func`: -8.5 ps at FF (14 endpoints); `shift`: -12.4 ps at SS (1), -8.5 ps at FF (15); scan inputs of the crossbar's queue registers | `signoff-7` on run `route-6` | missed |
+| Slew | 320 ps data | no pin over at any corner | `signoff-7` on run `route-6` | met |
+| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | met | `signoff-7` on run `route-6` | met |
+| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-7` on run `route-6` | met |
+| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start | `signoff-7` on run `route-6` | met |
+| SLVT share | at most 25% of cells | 0.66% (874 of 133,255 cells) | `make slvt-share` on run `route-6` | met |
+| Idle power | at most 15% of full-load cell power | 4.56% (1.184 mW idle, 25.933 mW on the workload, standard cells at TT) | `make idle-power` on run `route-6` | met |
+| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) | `signoff-7` on run `route-6` | met (estimate: SRAM power as stated) |
 | Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency`, RTL `298d059` | met |
 | Write latency, farthest bank | at most 4 cycles | 4 cycles (28,821 writes at 3, 4,161 at 4) | `make latency`, RTL `298d059` | met |
 | Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate`, RTL `298d059` | met |
@@ -82,7 +84,7 @@ floorplan check. The stages can also be run one at a time:
 | `make synth` | `build/mrp/1_synth.v` and the cell count by unit |
 | `make floorplan` | `build/mrp/2_floorplan.odb`: outline, bank rows, channels, pins, taps, power grid |
 | `make place` | `build/mrp/3_place.odb`: scan flip-flops and chains, placement, repair, reports and picture |
-| `make cts` | `build/mrp/4_cts.odb`: clock gates whose registers stand in places that macros keep apart cloned, one to each place; clock tree (clusters of 12 sinks within 30 um; wide leaves and leaves with sinks past a macro split, a buffer driver's extra groups on copies of it at the same level; registers left on a branch net among leaf buffers given a leaf buffer of their own), SRAM clock taps, ungated port registers more than 25 ps after the port registers' mean moved to an earlier tree net, setup repair at both corners, hold repair at the fast corner |
+| `make cts` | `build/mrp/4_cts.odb`: clock gates whose registers stand in places that macros keep apart cloned, one to each place; clock tree (clusters of 12 sinks within 30 um; wide leaves and leaves with sinks past a macro split, a buffer driver's extra groups on copies of it at the same level; registers left on a branch net among leaf buffers given a leaf buffer of their own), SRAM clock taps, ungated port registers more than 25 ps after the port registers' mean moved to an earlier tree net that brings them to the mean from above, through a leaf buffer of their own where needed, setup repair at both corners, hold repair at the fast corner |
 | `make grt` | `build/mrp/5_1_grt.odb`: clock drivers upsized and hold repaired before global routing (both corners in mode `func`, then modes `shift` and `func` at SS and FF each alone, 20 ps margin); global routing and, on its parasitics, slew and capacitance (52% slew margin), setup with a margin, port buffers and slew again; the four one-corner hold sessions again; a final global route, whose clock leaves routed round a macro are split and routed again (listed in `build/mrp/reports/grt_clock_detours.txt`) |
 | `make route` | `build/mrp/5_2_route.odb`: detailed routing, then fill |
 | `make final` | `build/mrp/6_final.odb`, `.def`, `.v`: the routed database with instances renamed apart from nets; `make build/mrp/6_final.gds` streams its GDS |
@@ -103,7 +105,7 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
 takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
-Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
+Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
 synthesis, 19 for placement, 10 for the tree and its hold repair, 11 for the
 clock and hold repairs before global routing, 40 for the first global route
 and its repairs, 4 for the second hold sessions, 17 for the final global

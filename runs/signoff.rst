@@ -520,3 +520,13 @@ read at 4 cycles), four-state reset, scan flush of all 16 chains from two
 random starts, SLVT share 0.66% (874 of 133,255 cells), outline, and idle
 power 4.56% (1.184 mW against 25.933 mW). ``make signoff`` exited 2 on
 the sign-off verdict's open item.
+
+The release run, ``signoff run signoff/mrp.toml --release -j 8 -D
+layout=6_final --out build/signoff/mrp.release`` on the same layout and
+checkout, gave::
+
+  SIGNOFF FAIL mrp (not signed off): 28 passed; failed: slack; not
+  applicable: lock, frozen, antenna, levels, faults
+
+with the same six timing items as above, which the release bars fail
+instead of leaving open.

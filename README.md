@@ -39,8 +39,17 @@ verdict is SIGNOFF OPEN: 27 items pass and `slack` is open. Setup misses by
 port, and hold by up to 12.4 ps on scan inputs of the crossbar's queue
 registers (15 endpoints at FF). The AXI4-Lite hold misses of mode `shift`,
 open since `signoff-2`, are closed. The open items are listed in
-`signoff/pending`. Release 1.0 is marked below with the results of
-`signoff run --release` on this layout.
+`signoff/pending`.
+
+**Release 1.0** is commit `22d09f8`, the flow of run `route-6`, with its
+records in the commits after it. It is not signed off. `signoff run
+signoff/mrp.toml --release -D layout=6_final --out
+build/signoff/mrp.release` on that layout gave `SIGNOFF FAIL mrp (not
+signed off): 28 passed; failed: slack`, the open timing items above
+failing under the release bars. The hand-off views of that layout were
+built by `make -f flow/views.mk views` (the file that `make views`
+includes) and passed `make -f flow/views.mk
+check-views` (24 checks); `doc/integration.rst` describes them.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|

@@ -89,14 +89,16 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/4_cts.sha
 # Hold in each mode at each corner alone as sign-off times them, the fast
 # corner last: before global routing, and again after the repairs on the
 # global route, which resize cells on the paths that the first sessions
-# had held. $(1) name prefix, $(2) input layout, $(3) output layout
+# had held. $(1) name prefix, $(2) input layout, $(3) output layout,
+# $(4) the parasitics that the sessions time: placement, or global_route
+# for the guides of the repair on the global route
 HOLD_SESSIONS := shift:slow shift:fast func:slow func:fast
 
 define hold_sessions
 	@input=$(2); \
 	for session in $(HOLD_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; name=$(1)_$${mode}_$${corner}; start=$$(date +%s); \
-	  HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_MARGIN_VAR=grt_hold_margin_ps HOLD_INPUT=$$input HOLD_OUTPUT=$$name.odb \
+	  HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_MARGIN_VAR=grt_hold_margin_ps HOLD_PARASITICS=$(4) HOLD_INPUT=$$input HOLD_OUTPUT=$$name.odb \
 	    $(OPENROAD) flow/hold.tcl > $(LOGS)/$$name.log 2>&1; status=$$?; \
 	  echo "$$name: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; \
 	  if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$$name.log; exit $$status; fi; \
@@ -107,9 +109,9 @@ endef
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/5_1_grt.sha
 	$(call stage,5_0_repaired,$(OPENROAD) flow/repair_placed.tcl)
-	$(call hold_sessions,5_0_hold,5_0_repaired.odb,5_0_held.odb)
+	$(call hold_sessions,5_0_hold,5_0_repaired.odb,5_0_held.odb,placement)
 	$(call stage,5_1_repair,GRT_STEP=repair $(OPENROAD) flow/grt.tcl)
-	$(call hold_sessions,5_1_hold,5_1_repaired.odb,5_1_held.odb)
+	$(call hold_sessions,5_1_hold,5_1_repaired.odb,5_1_held.odb,global_route)
 	$(call stage,5_1_grt,GRT_STEP=final GRT_INPUT=5_1_held.odb $(OPENROAD) flow/grt.tcl)
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/5_2_route.sha

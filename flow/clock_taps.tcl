@@ -459,6 +459,92 @@ proc balance_port_registers {bound_ps reach_um skip buffer} {
   return $moved
 }
 
+# An output port whose register drives it through a repeater that also
+# feeds other logic shares that repeater's net with them, and the tree's
+# hold repair then delays the shared stem for the other loads' sake, port
+# path included (route-6: axil_phase_reg/QN drove an inverter whose net fed
+# the port buffer, the register's own next state and three gates of the
+# register fabric with later clocks; 7 hold buffers went on the stem, and
+# setup to axil_phase failed by 62.4 ps at SS, while the port branch alone
+# held at FF by 58.1 ps with none). The repeater is copied beside itself
+# for the port buffer alone, and the register's output net is kept from
+# buffering (dont_touch), so that hold buffers for the other loads go
+# behind the original repeater and the port's own net takes none unless
+# the port itself misses hold. Returns the copies made; a shared
+# net of another shape is reported and left as it is.
+proc signal_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc isolate_port_drivers {skip} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern [$bterm getName]]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # The port buffer, and the net that feeds it
+    set port_buffer [net_driver $net]
+    if {$port_buffer eq "NULL" || ![is_repeater [$port_buffer getInst]]} continue
+    set buffer_input [$port_buffer getInst]
+    set stem [lindex [gate_inputs $buffer_input] 0]
+    if {[llength [signal_sinks $stem]] < 2} continue
+    set repeater [net_driver $stem]
+    if {$repeater eq "NULL"} continue
+    set repeater [$repeater getInst]
+    if {![is_repeater $repeater]} {
+      puts "Port drivers: [$bterm getName] shares [$stem getName] with other loads, driven by [$repeater getName], left"
+      continue
+    }
+    set source [lindex [gate_inputs $repeater] 0]
+    set origin [net_driver $source]
+    if {$origin eq "NULL" || ![is_register [$origin getInst]]} {
+      puts "Port drivers: [$bterm getName] shares [$stem getName] behind [$repeater getName], not a register's repeater, left"
+      continue
+    }
+    # Two ports can hang on one register output, kept from buffering by
+    # the first copy already
+    $source setDoNotTouch 0
+    set name port_driver_$copies
+    set private [odb::dbNet_create $block $name]
+    set copy [odb::dbInst_create $block [$repeater getMaster] $name]
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $source
+      } elseif {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $private
+      }
+    }
+    foreach iterm [$buffer_input getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $private
+      }
+    }
+    lassign [$repeater getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    $source setDoNotTouch 1
+    puts "Port drivers: [$bterm getName] fed by $name, a copy of [$repeater getName] ([[$repeater getMaster] getName]) on [$source getName] from [[$origin getInst] getName]; [$stem getName] keeps [llength [signal_sinks $stem]] loads"
+    incr copies
+  }
+  puts "Port drivers copied: $copies"
+  return $copies
+}
+
 # ----------------------------------------------------------------------------
 # Clock gates whose registers lie round a macro
 # ----------------------------------------------------------------------------

@@ -72,6 +72,11 @@ unset_case_analysis [get_ports scan_en]
 # Ungated port registers at the far end of a long tree net
 balance_port_registers $port_balance_bound_ps $port_balance_reach_um $port_balance_skip $clock_leaf_buffer
 
+# Output ports that share a register's repeater with other loads get one of
+# their own, before any hold repair
+isolate_port_drivers $port_balance_skip
+estimate_parasitics -placement
+
 write_db $build_dir/4_1_tree.odb
 report_to cts_clock_tree.txt {
   report_clock_skew -setup -digits 1

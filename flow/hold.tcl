@@ -29,7 +29,30 @@ dont_use_cells
 # while sign-off times them; the shift constraints then leave scan_en free
 # themselves, before they measure the mean clock arrival that the port
 # budgets count from, which is measured on this session's parasitics.
-estimate_parasitics -placement
+#
+# After global routing (HOLD_PARASITICS=global_route), the sessions time
+# the guides that the input carries, not the placement estimate: in route-6
+# the hold misses of signoff-7 on the scan inputs of u_xbar.queue_data
+# (-8.5 ps at FF) read -11.8 ps on the global route of 5_1_grt and more
+# than the 20 ps margin on the placement estimate, since the clock leaf of
+# the capturing gate (clkbuf_leaf_3 of u_engine_gate's first copy, 31 fF)
+# came out longer routed than estimated. New hold buffers are routed
+# incrementally, and the final global-route step routes every net again.
+set hold_parasitics [expr {[info exists ::env(HOLD_PARASITICS)] ? $::env(HOLD_PARASITICS) : "placement"}]
+proc hold_estimate {} {
+  global hold_parasitics
+  if {$hold_parasitics eq "global_route"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {$hold_parasitics eq "global_route"} {
+  foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+hold_estimate
 set ::clock_tree_built 1
 set ::scan_en_free 1
 read_sdc [expr {$hold_mode eq "shift" ? $shift_sdc : $flow_sdc}]
@@ -42,12 +65,18 @@ report_to hold_before_[file rootname $hold_output].txt {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
 }
+if {$hold_parasitics eq "global_route"} {
+  global_route -start_incremental
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set cells_after [llength [[ord::get_db_block] getInsts]]
 join_channel_groups
 legalize
+if {$hold_parasitics eq "global_route"} {
+  global_route -end_incremental
+}
 check_placement -verbose
-estimate_parasitics -placement
+hold_estimate
 
 report_to hold_[file rootname $hold_output].txt {
   puts "Hold buffers added: [expr {$cells_after - $cells_before}]"

@@ -467,10 +467,13 @@ proc balance_port_registers {bound_ps reach_um skip buffer} {
 # register fabric with later clocks; 7 hold buffers went on the stem, and
 # setup to axil_phase failed by 62.4 ps at SS, while the port branch alone
 # held at FF by 58.1 ps with none). The repeater is copied beside itself
-# for the port buffer alone, and the register's output net is kept from
-# buffering (dont_touch), so that hold buffers for the other loads go
-# behind the original repeater and the port's own net takes none unless
-# the port itself misses hold. Returns the copies made; a shared
+# for the port buffer alone. Hold repair buffers only the loads of a net
+# that miss hold, so the buffers for the other loads (and for the scan input
+# that the register's output feeds too) go behind the original repeater or
+# on their own branch, and the port's copy takes none unless the port
+# itself misses hold. The register's output net is not kept from buffering:
+# in a trial that did so, the scan input on it (u_regs.pass2_pending_reg/SI)
+# was left at -80.4 ps of hold at FF. Returns the copies made; a shared
 # net of another shape is reported and left as it is.
 proc signal_sinks {net} {
   set sinks {}
@@ -515,9 +518,6 @@ proc isolate_port_drivers {skip} {
       puts "Port drivers: [$bterm getName] shares [$stem getName] behind [$repeater getName], not a register's repeater, left"
       continue
     }
-    # Two ports can hang on one register output, kept from buffering by
-    # the first copy already
-    $source setDoNotTouch 0
     set name port_driver_$copies
     set private [odb::dbNet_create $block $name]
     set copy [odb::dbInst_create $block [$repeater getMaster] $name]
@@ -537,7 +537,6 @@ proc isolate_port_drivers {skip} {
     lassign [$repeater getLocation] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    $source setDoNotTouch 1
     puts "Port drivers: [$bterm getName] fed by $name, a copy of [$repeater getName] ([[$repeater getMaster] getName]) on [$source getName] from [[$origin getInst] getName]; [$stem getName] keeps [llength [signal_sinks $stem]] loads"
     incr copies
   }

@@ -32,7 +32,7 @@ define stage
 endef
 endif
 
-.PHONY: views check-views
+.PHONY: views check-views mean-arrivals
 
 views: $(HANDOFF_DB) $(BUILD_DIR)/$(LAYOUT).gds $(VIEW_FILES)
 
@@ -81,3 +81,14 @@ $(VIEWS_DIR)/mrp_%.lib: $(HANDOFF_DB) $(SIGNOFF_SPEF)/%.spef constraints/mrp_fun
 
 check-views:
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(BUILD_DIR)/$(LAYOUT).def
+
+# The clock arrival at the port budgets' reference registers of clk and
+# axi_clk at each corner, for the integration notes, each corner in a
+# session of its own on its sign-off extraction
+mean-arrivals: $(HANDOFF_DB) $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef)
+	@for corner in $(VIEW_CORNERS); do \
+	  MEAN_DB=$(HANDOFF_DB) MEAN_CORNER=$$corner MEAN_SPEF=$(SIGNOFF_SPEF)/$$corner.spef \
+	    $(VIEW_ROAD) scripts/mean_arrival.tcl > $(BUILD_DIR)/logs/mean_arrival_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/logs/mean_arrival_$$corner.log; exit 1; }; \
+	  grep "^Mean arrival" $(BUILD_DIR)/logs/mean_arrival_$$corner.log; \
+	done

@@ -36,6 +36,10 @@ those of the ``eco-3`` sessions, its area that of ``signoff-4``. Runs
 empty build folder on ``7249841`` and ran from the tree on at ``22d09f8``;
 ``place-7`` was made by the first commit, whose placement inputs the
 second does not change.
+Runs ``place-8`` to ``route-7`` (``closure.rst`` section 14) are one
+``make signoff`` from an empty build folder on ``29d2644``; the hold of
+``grt-7`` is the last of its second one-corner hold sessions, which timed
+the global route's guides (each at least +19.5 ps).
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -84,4 +88,7 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``grt-6``              22d09f8     global rt  -47.0     -47.0     +20.0  none      n/a      30,131    ``closure.rst``
 ``route-6``            22d09f8     routed     n/a       n/a       n/a    none      0        30,131    ``closure.rst``
 ``signoff-7``          22d09f8     sign-off   -62.4     -62.4     -12.4  n/a       n/a      n/a       ``signoff.rst``
+``place-8``            29d2644     placed     +10.3     0         n/a    n/a       n/a      26,528    ``closure.rst``
+``cts-9``              29d2644     tree       +0.1      0         +4.6   n/a       n/a      27,403    ``closure.rst``
+``grt-7``              29d2644     global rt  +30.0     0         +20.0  none      n/a      30,204    ``closure.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

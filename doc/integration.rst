@@ -13,13 +13,14 @@ chains and 596 signal ports on its four edges, and it takes its supply on M9
 straps over the whole block. The ports and registers are specified in the
 interface specification, and the function in the block specification.
 
-The block is not signed off. The pin plan (section 3) holds from run
-``place-4`` on. The power, IR drop and open items are those of the whole
-sign-off run ``signoff-7`` on the routed layout of run ``route-6``. The
-views, the clock-tree arcs of section 4, the chain lengths of section 6 and
-the port arc table of section 7 are those of run ``route-6`` (``make
-views`` and ``make check-views`` after ``signoff-7``, 24 checks passed);
-the mean clock arrivals of section 4 are still those of ``signoff-3``.
+The pin plan (section 3) holds from run ``place-4`` on. The power, IR drop
+and open items are those of the whole sign-off runs ``signoff-8`` and
+``signoff-9`` on the routed layout of run ``route-7``. The views, the
+clock-tree arcs and mean clock arrivals of section 4, the chain lengths of
+section 6 and the port arc table of section 7 are those of run ``route-7``
+(``make views``, ``make check-views`` with 24 checks passed, and ``make -f
+flow/views.mk mean-arrivals``, on the sign-off parasitics of
+``signoff-8``). ``signoff-9`` gave SIGNOFF PASS for ``mrp`` on that layout.
 Figures that rest on the typical-only SRAM models (``fakeram_256x64`` and
 ``fakeram7_128x64``) are estimates and are marked so.
 
@@ -189,18 +190,20 @@ Clock         Period   Mode       Source
 ``scan_clk``  10.0 ns  ``shift``  Port ``clk``
 ============  =======  =========  ==========================================
 
-The block's clock tree starts at the ``clk`` pin. The mean clock arrival at
-the port registers in ``signoff-3`` was 503 ps at SS, 365 ps at TT and 289 ps
-at FF for ``clk``, and 532, 388 and 308 ps for ``axi_clk``. The timing models give
+The block's clock tree starts at the ``clk`` pin. The port budgets count
+from the register nearest the mean clock arrival of each clock. On the
+routed layout of ``route-7`` (``make -f flow/views.mk mean-arrivals``) that
+register's arrival is 526.5 ps at SS, 382.6 ps at TT and 300.7 ps at FF for
+``clk``, and 596.3, 431.4 and 339.7 ps for ``axi_clk``. The timing models give
 the tree's spread as clock-tree path arcs of the ``clk`` pin, listed below
-(run ``route-6``, sign-off parasitics), and the top's tree must allow for
+(run ``route-7``, sign-off parasitics), and the top's tree must allow for
 them.
 
 ======================  =======  =======  =======
 Arc of ``clk`` (ps)     SS       TT       FF
 ======================  =======  =======  =======
-Minimum, rise and fall  337-354  251-266  200-205
-Maximum, rise and fall  546-613  409-439  330-343
+Minimum, rise and fall  333-351  252-266  200-205
+Maximum, rise and fall  543-617  406-440  329-345
 ======================  =======  =======  =======
 
 4.2 AXI4-Lite clock and phase
@@ -272,7 +275,7 @@ or together. The edges are derived in the block specification, section 11.
 
 The block has 16 scan chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and ``scan_en`` at 1 selects the scan inputs and opens every
-clock gate. The chains of run ``route-6`` hold 19,371 flip-flops, 15 chains of
+clock gate. The chains of run ``route-7`` hold 19,371 flip-flops, 15 chains of
 1,211 and one of 1,206. They shift at 100 MHz with 2.0 ns of budget at every
 port each way. Both reset inputs must be held high while the chains shift.
 The ASAP7 scan flip-flop has only an inverted output, so each stage inverts
@@ -303,8 +306,8 @@ All but clock, ``scan_en``, resets  ``scan_clk``  2.0 ns    Mode ``shift``
 ==================================  ============  ========  =======================================
 
 The timing models' arcs at the ports are listed below in ps, without derates
-or uncertainty (views of run ``route-6``, sign-off parasitics of
-``signoff-7``), as printed by ``python3 scripts/port_arcs.py`` from the models that ``make views``
+or uncertainty (views of run ``route-7``, sign-off parasitics of
+``signoff-8``), as printed by ``python3 scripts/port_arcs.py`` from the models that ``make views``
 writes. Each range runs over the ports of the row and takes the worse of
 rise and fall. Setup and hold are counted from the ``clk`` edge at the
 block's pin, and clock-to-output is given at a load of 5 fF.
@@ -312,19 +315,19 @@ block's pin, and clock-to-output is given at a load of 5 fF.
 ==============================  ============  ==========  ==========  ==========
 Ports                           Arc           SS          TT          FF
 ==============================  ============  ==========  ==========  ==========
-``in_*`` inputs                 Setup         -241..-178  -201..-163  -173..-148
-``in_*`` inputs                 Hold          231..288    193..230    174..198
-``in_ready``                    Clock to out  629         459         362
-``out_ready``                   Setup, hold   -55, 299    -57, 232    -57, 198
-``out_*`` outputs               Clock to out  536..608    394..446    313..353
-``desc_ready``                  Setup, hold   -37, 270    -44, 212    -47, 182
-``desc_*`` outputs              Clock to out  568..702    417..505    331..394
-``axil_*`` inputs               Setup         -210..-160  -184..-149  -165..-139
-``axil_*`` inputs               Hold          229..276    188..219    169..190
-``axil_*`` outputs              Clock to out  630..673    462..491    366..388
-``axil_phase``                  Clock to out  663         494         399
-``rst_core_n``, ``rst_axil_n``  Setup         -489..-373  -371..-292  -305..-244
-``scan_out``                    Clock to out  597..775    440..565    349..443
+``in_*`` inputs                 Setup         -235..-178  -196..-161  -169..-147
+``in_*`` inputs                 Hold          231..281    192..225    173..194
+``in_ready``                    Clock to out  595         437         346
+``out_ready``                   Setup, hold   -60, 300    -61, 233    -60, 198
+``out_*`` outputs               Clock to out  538..609    395..447    314..353
+``desc_ready``                  Setup, hold   -70, 302    -66, 234    -63, 199
+``desc_*`` outputs              Clock to out  566..718    417..516    331..401
+``axil_*`` inputs               Setup         -206..-158  -181..-147  -162..-137
+``axil_*`` inputs               Hold          224..272    183..215    165..188
+``axil_*`` outputs              Clock to out  627..659    459..482    364..381
+``axil_phase``                  Clock to out  567         418         332
+``rst_core_n``, ``rst_axil_n``  Setup         -491..-367  -372..-286  -306..-239
+``scan_out``                    Clock to out  596..817    438..597    347..470
 ==============================  ============  ==========  ==========  ==========
 
 The 13 AXI4-Lite inputs that the register map ignores (the two low address
@@ -350,12 +353,12 @@ Inside the block the M9 straps feed an M8 and M7 mesh, M5 and M6 straps over
 the band and the banks, and the M1 and M2 rails. The top must join every
 strap on M9, with straps that overlap them at the same x and width.
 
-The static IR drop of ``signoff-7`` was 1.58% (11.1 mV), from the block's
+The static IR drop of ``signoff-8`` was 1.58% (11.1 mV), from the block's
 M9 straps to the cell and macro pins, with each ``fakeram_256x64`` at 4 mW
 and the ``fakeram7_128x64`` at 2 mW (an estimate). The drops of the levels
 add, so the top's grid must keep its own drop to the block's straps within
 the remaining 1.42% of the 3% limit on each rail. The block's power on the
-sustained workload at TT was 125.1 mW in ``signoff-7``, most of it the
+sustained workload at TT was 125.2 mW in ``signoff-8``, most of it the
 SRAMs' stated figures (an estimate).
 
 9 Routing layers and keep-outs
@@ -372,25 +375,13 @@ placed inside the outline.
 10 Open items
 =============
 
-The sign-off misses of ``signoff-7`` on the routed layout of ``route-6``,
-from which the views were built, are listed below (``signoff/pending``).
-Slew, clock slew, port skew, the ``rtl`` check and the gate-level bench
-are met in that run.
-
-==================  ==========================================================
-Item                Figure
-==================  ==========================================================
-Setup               -62.4 ps at SS and -0.8 ps at TT on the one path from
-                    ``u_clocks.axil_phase_reg`` to ``axil_phase``, which
-                    carries 7 hold buffers placed for later-clocked loads
-                    of the same net inside the block; the model's
-                    clock-to-output of ``axil_phase`` (section 7) includes
-                    them
-Hold                -8.5 ps at FF in ``func`` (14 endpoints) and in
-                    ``shift`` (15 endpoints), -12.4 ps at SS in ``shift``
-                    (1 endpoint, from ``scan_in[9]``), on scan inputs of the
-                    crossbar's queue registers
-==================  ==========================================================
+No sign-off item is open: ``signoff-9`` on the routed layout of
+``route-7``, from which the views were built, passed every item, and
+``signoff/pending`` is empty. The smallest margins are setup +9.1 ps at SS
+inside the block, +32.5 ps at SS on ``axil_phase``, and hold +1.8 ps at FF
+(``u_out_link.completion_error[0]_reg`` to
+``u_regs.done_pending_error[0]_reg``); a top whose flat timing reads hold
+a few ps worse than the block alone will see that path first.
 
 The views have these limits of their own. No timing model of mode ``shift``
 is written. The models carry no derates (section 2.3). The SRAMs have no

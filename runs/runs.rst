@@ -91,4 +91,7 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``place-8``            29d2644     placed     +10.3     0         n/a    n/a       n/a      26,528    ``closure.rst``
 ``cts-9``              29d2644     tree       +0.1      0         +4.6   n/a       n/a      27,403    ``closure.rst``
 ``grt-7``              29d2644     global rt  +30.0     0         +20.0  none      n/a      30,204    ``closure.rst``
+``route-7``            29d2644     routed     n/a       n/a       n/a    none      0        30,204    ``closure.rst``
+``signoff-8``          29d2644     sign-off   +9.1      0         +1.8   n/a       n/a      n/a       ``signoff.rst``
+``signoff-9``          4e8e92f     sign-off   +9.1      0         +1.8   n/a       n/a      n/a       ``signoff.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

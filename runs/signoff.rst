@@ -530,3 +530,65 @@ checkout, gave::
 
 with the same six timing items as above, which the release bars fail
 instead of leaving open.
+
+8 Runs ``signoff-8`` and ``signoff-9``: the routed layout of ``route-7``
+-------------------------------------------------------------------------
+
+``signoff-8`` is the sign-off run of ``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder,
+one invocation of make on commit ``29d2644``, 4 h 35 min in all
+(``runs/closure.rst`` section 14). It ran ``signoff run signoff/mrp.toml
+-j 12 -D layout=6_final --record`` with signoff 1.6d, then the own checks.
+Verdict::
+
+  SIGNOFF FAIL mrp (not signed off): 27 passed; failed: slack; not
+  applicable: lock, frozen, antenna, levels, faults, record
+
+Every timing item passed; ``slack`` failed on its pending item alone::
+
+  fail pending/*: nothing fails under the pending row mrp:slack: remove
+    the row
+
+The run recorded nothing, as a failed run does not. The worst figures,
+with the tool's lines::
+
+  pass setup/func/SS: 0.009082 ns (at least 0),
+    u_engine.u_sched.hist_level[2]_reg/QN to
+    u_engine.u_xbar.hist_return_digit[4]_reg/D
+  pass output_setup/func/SS: 0.032465 ns, u_clocks.axil_phase_reg/QN
+    to axil_phase
+  pass hold/func/FF: 0.001839 ns, u_out_link.completion_error[0]_reg/QN
+    to u_regs.done_pending_error[0]_reg/D
+  pass hold/shift/FF: 0.001839 ns, the same path
+  pass hold/shift/SS: 0.008869 ns, u_engine.u_xbar.u_bank[3].u_ram.u_sram/rd_out[47]
+    to u_engine.u_xbar.bank_output[815]_reg/D
+
+Slew (worst 301.9 ps at SS against 320), capacitance, clock slew, port
+skew, ``gatesim`` (24 of 24), ``rtl`` (7 of 7), drc, lvs and IR drop
+passed. Power on the workload at TT is 125.2 mW, the static IR drop
+1.58% (11.1 mV, an estimate on the SRAMs' stated power) and the wire
+length 913,970 um. The own checks passed on the same layout: latency
+(every read at 4 cycles), four-state reset, scan flush of all 16 chains
+from two random starts, SLVT share 0.70% (935 of 134,266 cells), outline,
+and idle power 4.48% (1.163 mW against 25.973 mW). ``make signoff`` exited
+2 on the verdict.
+
+The pending row was then removed (commit ``4e8e92f``), and ``signoff-9``
+is ``signoff run signoff/mrp.toml -j 8 -D layout=6_final --record --out
+build/signoff/mrp.pass`` on the same layout and build folder, from the
+checkout pulled to that commit, which changes no flow input. Verdict::
+
+  SIGNOFF PASS mrp: 28 passed; not applicable: lock, frozen, antenna,
+    levels, faults, record
+
+with the figures of ``signoff-8`` (setup +9.1 ps at SS, hold +1.8 ps at
+FF) and 33 min 53 s of wall clock. It renewed ``runs/signoff.csv``. The
+own checks of ``signoff-8`` stand for it: they ran on the same layout.
+The ``lock`` item is not applicable in a checkout of this repository
+alone, which carries no locked limits to compare.
+
+The release run, ``signoff run signoff/mrp.toml --release -j 8 -D
+layout=6_final --out build/signoff/mrp.release`` on the same layout and
+checkout, was started at 20:51 UTC, after a first start beside
+``signoff-9`` and ``make views`` had been stopped by the kernel for want of
+memory after 5 min 33 s. It had not ended when this section was written.

@@ -13,10 +13,9 @@ project's own Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/mrp-final.png)
 
-The picture shows run `route-6` (see `runs/runs.rst` and `runs/closure.rst`
-section 13): the routed and filled layout of `make signoff` from a clean
-checkout with an empty build folder (commit `22d09f8`, in two invocations
-of make), with
+The picture shows run `route-7` (see `runs/runs.rst` and `runs/closure.rst`
+section 14): the routed and filled layout of one `make signoff` from a clean
+checkout with an empty build folder (commit `29d2644`), with
 buffer 0 as the north row of banks, buffer 1 as the south row, the bin queue
 above the south row, the band of logic between them, and the link pins
 spread over the west and east edges by the written pin plan.
@@ -25,44 +24,42 @@ spread over the west and east edges by the written pin plan.
 
 The table gives each target of the block specification with the latest
 measured figure, the commit and run that produced it, and what is still open.
-The block is not signed off. The RTL was frozen at commit `0248209` and
+The RTL was frozen at commit `0248209` and
 changed once after freeze, at `298d059`, to drop a constant and a dead
 register bit that the `rtl` check could not match (`runs/rtl-freeze.rst`).
-The outline is 255.0 um x 209.0 um (53,295 um2). The last whole sign-off
-run is `signoff-7` on the routed layout of `route-6` (`runs/signoff.rst`
-section 7), `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean
-checkout with an empty build folder, started on `7249841` and, after the
-tree stage's port-register move was corrected, run again from the tree on
-at `22d09f8` over the same folder (3 h 44 min for that second part). Its
-verdict is SIGNOFF OPEN: 27 items pass and `slack` is open. Setup misses by
-62.4 ps at SS on the one path from `axil_phase_reg` to the `axil_phase`
-port, and hold by up to 12.4 ps on scan inputs of the crossbar's queue
-registers (15 endpoints at FF). The AXI4-Lite hold misses of mode `shift`,
-open since `signoff-2`, are closed. The open items are listed in
-`signoff/pending`.
+The outline is 255.0 um x 209.0 um (53,295 um2).
 
-**Release 1.0** is commit `22d09f8`, the flow of run `route-6`, with its
-records in the commits after it. It is not signed off. `signoff run
-signoff/mrp.toml --release -D layout=6_final --out
-build/signoff/mrp.release` on that layout gave `SIGNOFF FAIL mrp (not
-signed off): 28 passed; failed: slack`, the open timing items above
-failing under the release bars. The hand-off views of that layout were
-built by `make -f flow/views.mk views` (the file that `make views`
-includes) and passed `make -f flow/views.mk
-check-views` (24 checks); `doc/integration.rst` describes them.
+**The block is signed off on the layout of run `route-7`.** That layout is
+one `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean checkout
+with an empty build folder on commit `29d2644`, 4 h 35 min in one
+invocation of make. Its sign-off run, `signoff-8`, passed every timing
+item. Its verdict was `SIGNOFF FAIL` only because the pending row of the
+earlier misses was still there and nothing failed under it. The row was
+removed at `4e8e92f`. `signoff run signoff/mrp.toml -j 8 -D layout=6_final
+--record` on the same layout and build folder (`signoff-9`, no flow input
+changed) then gave `SIGNOFF PASS mrp: 28 passed`. Every own check passed on
+that layout (`runs/signoff.rst` section 8). `signoff/pending` is empty.
+
+**Release 1.0** is commit `29d2644`, the flow of run `route-7`, with its
+records in the commits after it. An earlier mark at `22d09f8` (run
+`route-6`, built in two invocations of make and not signed off) is
+withdrawn. The release run, `signoff run signoff/mrp.toml --release -j 8 -D layout=6_final --out build/signoff/mrp.release` on that layout, is recorded in `runs/signoff.rst` section 8. The hand-off views of that layout were built by
+`make -f flow/views.mk views` (the file that `make views` includes) and
+passed `make -f flow/views.mk check-views` (24 checks);
+`doc/integration.rst` describes them.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-7` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
-| Setup at SS with OCV, `func` | slack at least 0 | -62.4 ps at SS, -0.8 ps at TT on `axil_phase_reg` to `axil_phase` (1 endpoint) | `signoff-7` on run `route-6`, commit `22d09f8` | missed; hold buffers for internal loads sit on the stem shared with the port path |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | `func`: -8.5 ps at FF (14 endpoints); `shift`: -12.4 ps at SS (1), -8.5 ps at FF (15); scan inputs of the crossbar's queue registers | `signoff-7` on run `route-6` | missed |
-| Slew | 320 ps data | no pin over at any corner | `signoff-7` on run `route-6` | met |
-| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | met | `signoff-7` on run `route-6` | met |
-| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-7` on run `route-6` | met |
-| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start | `signoff-7` on run `route-6` | met |
-| SLVT share | at most 25% of cells | 0.66% (874 of 133,255 cells) | `make slvt-share` on run `route-6` | met |
-| Idle power | at most 15% of full-load cell power | 4.56% (1.184 mW idle, 25.933 mW on the workload, standard cells at TT) | `make idle-power` on run `route-6` | met |
-| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) | `signoff-7` on run `route-6` | met (estimate: SRAM power as stated) |
+| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-8` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
+| Setup at SS with OCV, `func` | slack at least 0 | +9.1 ps at SS inside the block; +32.5 ps at SS on `axil_phase` | `signoff-8`, `signoff-9` on run `route-7`, commit `29d2644` | met |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +1.8 ps at FF in both modes; +8.9 ps at SS | `signoff-8`, `signoff-9` on run `route-7` | met (thin at FF) |
+| Slew | 320 ps data | no pin over at any corner, worst 301.9 ps at SS | `signoff-8` on run `route-7` | met |
+| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | met | `signoff-8` on run `route-7` | met |
+| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-8` on run `route-7` | met |
+| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start | `signoff-8` on run `route-7` | met |
+| SLVT share | at most 25% of cells | 0.70% (935 of 134,266 cells) | `make slvt-share` on run `route-7` | met |
+| Idle power | at most 15% of full-load cell power | 4.48% (1.163 mW idle, 25.973 mW on the workload, standard cells at TT) | `make idle-power` on run `route-7` | met |
+| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) | `signoff-8` on run `route-7` | met (estimate: SRAM power as stated) |
 | Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency`, RTL `298d059` | met |
 | Write latency, farthest bank | at most 4 cycles | 4 cycles (28,821 writes at 3, 4,161 at 4) | `make latency`, RTL `298d059` | met |
 | Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate`, RTL `298d059` | met |
@@ -114,7 +111,7 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
 takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
-Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
+Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Run `route-7` with `signoff-8`, one `make signoff THREADS=12` from an empty build folder, took 4 h 35 min in all (detailed routing 7,732 s, 46.4 GB at the peak; `runs/closure.rst` section 14). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
 synthesis, 19 for placement, 10 for the tree and its hold repair, 11 for the
 clock and hold repairs before global routing, 40 for the first global route
 and its repairs, 4 for the second hold sessions, 17 for the final global

@@ -591,4 +591,7 @@ The release run, ``signoff run signoff/mrp.toml --release -j 8 -D
 layout=6_final --out build/signoff/mrp.release`` on the same layout and
 checkout, was started at 20:51 UTC, after a first start beside
 ``signoff-9`` and ``make views`` had been stopped by the kernel for want of
-memory after 5 min 33 s. It had not ended when this section was written.
+memory after 5 min 33 s. It gave::
+
+  SIGNOFF PASS mrp: 29 passed; not applicable: lock, frozen, antenna,
+    levels, faults

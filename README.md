@@ -43,7 +43,7 @@ that layout (`runs/signoff.rst` section 8). `signoff/pending` is empty.
 **Release 1.0** is commit `29d2644`, the flow of run `route-7`, with its
 records in the commits after it. An earlier mark at `22d09f8` (run
 `route-6`, built in two invocations of make and not signed off) is
-withdrawn. The release run, `signoff run signoff/mrp.toml --release -j 8 -D layout=6_final --out build/signoff/mrp.release` on that layout, is recorded in `runs/signoff.rst` section 8. The hand-off views of that layout were built by
+withdrawn. The release run, `signoff run signoff/mrp.toml --release -j 8 -D layout=6_final --out build/signoff/mrp.release` on that layout, gave `SIGNOFF PASS mrp: 29 passed` (`runs/signoff.rst` section 8). The hand-off views of that layout were built by
 `make -f flow/views.mk views` (the file that `make views` includes) and
 passed `make -f flow/views.mk check-views` (24 checks);
 `doc/integration.rst` describes them.

@@ -40,6 +40,10 @@ Runs ``place-8`` to ``route-7`` (``closure.rst`` section 14) are one
 ``make signoff`` from an empty build folder on ``29d2644``; the hold of
 ``grt-7`` is the last of its second one-corner hold sessions, which timed
 the global route's guides (each at least +19.5 ps).
+Run ``holdcorr-1`` (``closure.rst`` section 15) is a reading of the
+databases of ``route-7`` with the hold-correlation target at the commit of
+that section; its hold is the least FF hold slack in mode ``func`` on the
+routed layout with the extraction of ``signoff-8``.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -94,4 +98,5 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``route-7``            29d2644     routed     n/a       n/a       n/a    none      0        30,204    ``closure.rst``
 ``signoff-8``          29d2644     sign-off   +9.1      0         +1.8   n/a       n/a      n/a       ``signoff.rst``
 ``signoff-9``          4e8e92f     sign-off   +9.1      0         +1.8   n/a       n/a      n/a       ``signoff.rst``
+``holdcorr-1``         see record  reading    n/a       n/a       +1.8   n/a       n/a      n/a       ``closure.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

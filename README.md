@@ -103,6 +103,8 @@ floorplan check. The stages can also be run one at a time:
 | `make bench` | the bench through `signoff` |
 | `make views` | the hand-off views of the routed layout in `build/mrp/views/` (after `make signoff`, whose parasitics they use), see `doc/integration.rst` |
 | `make check-views` | every view against the database it came from |
+| `make mean-arrivals` | the clock arrival at the port budgets' reference registers at each corner, on the sign-off parasitics |
+| `make hold-correlation` | FF hold slack of every endpoint on the hold sessions' guides, on the final global route's guides and on the routed layout's sign-off extraction, side by side (`runs/closure.rst` section 15); it stops on a line of a report that it cannot read |
 
 A stage reruns when the content of its inputs changes, not their dates, so a
 new checkout over a kept build folder rebuilds only what changed. `THREADS`

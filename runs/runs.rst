@@ -44,6 +44,15 @@ Run ``holdcorr-1`` (``closure.rst`` section 15) is a reading of the
 databases of ``route-7`` with the hold-correlation target at the commit of
 that section; its hold is the least FF hold slack in mode ``func`` on the
 routed layout with the extraction of ``signoff-8``.
+Run ``route-8`` (``closure.rst`` section 16) was one ``make signoff`` from
+an empty build folder on ``a1b8b69``, stopped in its final global route;
+its hold is the last of its second one-corner hold sessions. Runs
+``det-a`` and ``det-b`` repeat its placement up to the first legalisation;
+runs ``grtkeep-7`` and ``grtkeep-8`` are the trial of a final step that
+keeps the hold sessions' guides, on the held databases of ``route-7`` and
+``route-8``, with setup from the flow's timer after the clock-leaf split,
+both corners loaded (its hold there, -131.8 ps in both, is of a session
+with both corners loaded and was not read further).
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -99,4 +108,9 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``signoff-8``          29d2644     sign-off   +9.1      0         +1.8   n/a       n/a      n/a       ``signoff.rst``
 ``signoff-9``          4e8e92f     sign-off   +9.1      0         +1.8   n/a       n/a      n/a       ``signoff.rst``
 ``holdcorr-1``         see record  reading    n/a       n/a       +1.8   n/a       n/a      n/a       ``closure.rst``
+``route-8``            a1b8b69     global rt  n/a       n/a       +20.0  stopped   n/a      n/a       ``closure.rst``
+``det-a``              a1b8b69     placed     n/a       n/a       n/a    n/a       n/a      n/a       ``closure.rst``
+``det-b``              a1b8b69     placed     n/a       n/a       n/a    n/a       n/a      n/a       ``closure.rst``
+``grtkeep-7``          see record  global rt  +41.8     n/a       n/a    stopped   n/a      n/a       ``closure.rst``
+``grtkeep-8``          see record  global rt  +41.8     n/a       n/a    stopped   n/a      n/a       ``closure.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

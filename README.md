@@ -48,6 +48,28 @@ withdrawn. The release run, `signoff run signoff/mrp.toml --release -j 8 -D layo
 passed `make -f flow/views.mk check-views` (24 checks);
 `doc/integration.rst` describes them.
 
+**Open.** No `make signoff` whose own verdict is `SIGNOFF PASS` has yet run
+to its end from a clean checkout (the closure's last condition): the one of
+`route-7` printed `SIGNOFF FAIL` on the stale pending row, and a second one
+on `a1b8b69` (run `route-8`) was stopped in its final global route, which
+had not converged after 64 min (`runs/closure.rst` section 16). These
+weaknesses are known and left:
+
+* The hold margin at FF is +1.8 ps on one path. Its causes were read
+  (`runs/closure.rst` section 15, `make hold-correlation`): the final
+  global route routes the held layout anew, and the extraction reads that
+  path's short data nets lighter than the guides. A top whose flat timing
+  reads hold a few ps worse than the block alone will see this path first.
+* The placement step does not always repeat at a fixed thread count: three
+  runs of it agreed and `route-7`'s differed in four pairs of swapped
+  inverters, from the same inputs on the same machine, and from there the
+  runs part. In `route-8` the first global route then detoured a
+  scan-enable net into 24 pins over the slew limit, and the final global
+  route did not converge.
+* A final step that keeps the hold sessions' guides instead of routing
+  anew stopped on `RSZ-0074` in repair on the stored guides, and was not
+  kept.
+
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
 | Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-8` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
@@ -113,7 +135,7 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
 takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
-Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Run `route-7` with `signoff-8`, one `make signoff THREADS=12` from an empty build folder, took 4 h 35 min in all (detailed routing 7,732 s, 46.4 GB at the peak; `runs/closure.rst` section 14). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
+Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Run `route-7` with `signoff-8`, one `make signoff THREADS=12` from an empty build folder, took 4 h 35 min in all (detailed routing 7,732 s, 46.4 GB at the peak; `runs/closure.rst` section 14). Run `route-8`, the same on `a1b8b69`, reached its final global route after 1 h 39 min of stages and was stopped there 64 min later (`runs/closure.rst` section 16). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
 synthesis, 19 for placement, 10 for the tree and its hold repair, 11 for the
 clock and hold repairs before global routing, 40 for the first global route
 and its repairs, 4 for the second hold sessions, 17 for the final global

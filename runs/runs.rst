@@ -53,6 +53,10 @@ keeps the hold sessions' guides, on the held databases of ``route-7`` and
 ``route-8``, with setup from the flow's timer after the clock-leaf split,
 both corners loaded (its hold there, -131.8 ps in both, is of a session
 with both corners loaded and was not read further).
+Runs ``grt15-7``, ``grt15-8``, ``grt30-7`` and ``grt30-8`` run the final
+global route alone with 15 iterations, and the whole final step with 30,
+on the same held databases (probe copies of ``flow/grt.tcl``, 7 or 8
+threads); overflow is the router's final count.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -113,4 +117,8 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``det-b``              a1b8b69     placed     n/a       n/a       n/a    n/a       n/a      n/a       ``closure.rst``
 ``grtkeep-7``          see record  global rt  +41.8     n/a       n/a    stopped   n/a      n/a       ``closure.rst``
 ``grtkeep-8``          see record  global rt  +41.8     n/a       n/a    stopped   n/a      n/a       ``closure.rst``
+``grt15-7``            see record  global rt  n/a       n/a       n/a    7         n/a      n/a       ``closure.rst``
+``grt15-8``            see record  global rt  n/a       n/a       n/a    none      n/a      n/a       ``closure.rst``
+``grt30-7``            see record  global rt  +30.0     0         n/a    none      n/a      n/a       ``closure.rst``
+``grt30-8``            see record  global rt  n/a       n/a       n/a    stopped   n/a      n/a       ``closure.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

@@ -64,8 +64,11 @@ weaknesses are known and left:
   runs of it agreed and `route-7`'s differed in four pairs of swapped
   inverters, from the same inputs on the same machine, and from there the
   runs part. In `route-8` the first global route then detoured a
-  scan-enable net into 24 pins over the slew limit, and the final global
-  route did not converge.
+  scan-enable net into 24 pins over the slew limit, and its held layout
+  does not route without overflow: with 30 iterations the final step
+  stopped on `GRT-0116`, over the east end of bank 11 where a clock
+  branch crosses the crossbar's operation data. The routing margin there
+  is thin, and no fix was tried.
 * A final step that keeps the hold sessions' guides instead of routing
   anew stopped on `RSZ-0074` in repair on the stored guides, and was not
   kept.

@@ -89,7 +89,9 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/4_cts.sha
 # Hold in each mode at each corner alone as sign-off times them, the fast
 # corner last: before global routing, and again after the repairs on the
 # global route, which resize cells on the paths that the first sessions
-# had held. $(1) name prefix, $(2) input layout, $(3) output layout,
+# had held, and once more after the final global route, which routes every
+# net anew (run holdcorr-1: the least FF slack on the guides fell from
+# +20.0 ps to +6.1 ps in that step). $(1) name prefix, $(2) input layout, $(3) output layout,
 # $(4) the parasitics that the sessions time: placement, or global_route
 # for the guides of the repair on the global route
 HOLD_SESSIONS := shift:slow shift:fast func:slow func:fast
@@ -113,6 +115,7 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/5_1_grt.sha
 	$(call stage,5_1_repair,GRT_STEP=repair $(OPENROAD) flow/grt.tcl)
 	$(call hold_sessions,5_1_hold,5_1_repaired.odb,5_1_held.odb,global_route)
 	$(call stage,5_1_grt,GRT_STEP=final GRT_INPUT=5_1_held.odb $(OPENROAD) flow/grt.tcl)
+	$(call hold_sessions,5_1_final_hold,5_1_final.odb,5_1_grt.odb,global_route)
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/5_2_route.sha
 	$(call stage,5_2_route,$(OPENROAD) flow/route.tcl)

@@ -7,9 +7,10 @@
 #           setup on its parasitics, written as 5_1_repaired
 #   final   global routing of the hold sessions' result (GRT_INPUT), the
 #           clock leaves routed round a macro split, the same repairs on
-#           this route, reports, 5_1_grt
-# Between them the Makefile repairs hold again in each mode at each corner
-# alone: in route-3 the AXI4-Lite inputs of mode shift left the hold
+#           this route, reports, 5_1_final
+# Between them, and after the final step, the Makefile repairs hold again in
+# each mode at each corner alone on the guides (the last sessions write
+# 5_1_grt): in route-3 the AXI4-Lite inputs of mode shift left the hold
 # sessions at +19.9 ps or more and missed by 13.2 ps at FF at sign-off,
 # after this stage's setup repair had resized 928 cells.
 
@@ -161,7 +162,7 @@ check_placement -verbose
 # Reports and database
 # ----------------------------------------------------------------------------
 
-write_db $build_dir/5_1_grt.odb
+write_db $build_dir/5_1_final.odb
 
 # The reports are not worth the stage: a failure here is printed
 if {[catch {

@@ -252,7 +252,13 @@ set congestion_iterations 100
 # on M2 (eolKeepOut, shorts and rechecks), and took 2 h 20 min at 12
 # threads. Global routing gives M2 and M3 less capacity than the upper
 # layers, so more of the signal wiring leaves the cell rows' pin layers.
-set grt_layer_adjustments {M2 0.45 M3 0.35}
+# Over a bank M6 is the only horizontal layer that the router may use (the
+# macros block M1 to M4), and it carries no cell pins. In route-8 the final
+# global route overflowed by one over the east end of bank 11 (a row of
+# gcells at y = 25.7 um, capacity 6, where a clock branch crosses the
+# crossbar's operation data) and did not end; GRT-0704 proposed a smaller
+# adjustment. M6 keeps 10% back.
+set grt_layer_adjustments {M2 0.45 M3 0.35 M6 0.10}
 # Repair after global routing, with margins for the sign-off extraction of
 # the routed layout; slew and capacitance margins in percent. On route-2 the
 # slew of the 94 pins that missed the limit grew by 9% to 52% (median 39%)

@@ -93,19 +93,21 @@ mean-arrivals: $(HANDOFF_DB) $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(
 	  grep "^Mean arrival" $(BUILD_DIR)/logs/mean_arrival_$$corner.log; \
 	done
 
-# FF hold slack of every endpoint in three sessions: on the hold sessions'
-# database (5_1_held, its guides), on the final global route (5_1_grt, its
-# guides) and on the routed layout (its sign-off extraction). The two tables
-# show how much hold the sessions on the guides must leave for the final
-# global route and for the extraction.
+# FF hold slack of every endpoint in four sessions: on the hold sessions'
+# database (5_1_held, its guides), on the final global route (5_1_final, its
+# guides), after the hold sessions on that route (5_1_grt, its guides) and
+# on the routed layout (its sign-off extraction). The tables show how much
+# hold the final global route takes, what the last sessions give back and
+# what the extraction takes.
 hold-correlation: $(BUILD_DIR)/5_1_held.odb $(BUILD_DIR)/5_1_grt.odb $(HANDOFF_DB) $(SIGNOFF_SPEF)/FF.spef
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	@for layout in 5_1_held 5_1_grt $(LAYOUT); do \
+	@for layout in 5_1_held 5_1_final 5_1_grt $(LAYOUT); do \
 	  if [ $$layout = $(LAYOUT) ]; then spef=$(SIGNOFF_SPEF)/FF.spef; else spef=; fi; \
 	  CORRELATION_DB=$(BUILD_DIR)/$$layout.odb CORRELATION_SPEF=$$spef \
 	  CORRELATION_REPORT=$(BUILD_DIR)/reports/hold_FF_$$layout.txt \
 	    $(VIEW_ROAD) scripts/hold_correlation.tcl > $(BUILD_DIR)/logs/hold_correlation_$$layout.log 2>&1 \
 	    || { tail -5 $(BUILD_DIR)/logs/hold_correlation_$$layout.log; exit 1; }; \
 	done
-	python3 scripts/hold_correlation.py $(BUILD_DIR)/reports/hold_FF_5_1_held.txt $(BUILD_DIR)/reports/hold_FF_5_1_grt.txt
+	python3 scripts/hold_correlation.py $(BUILD_DIR)/reports/hold_FF_5_1_held.txt $(BUILD_DIR)/reports/hold_FF_5_1_final.txt
+	python3 scripts/hold_correlation.py $(BUILD_DIR)/reports/hold_FF_5_1_final.txt $(BUILD_DIR)/reports/hold_FF_5_1_grt.txt
 	python3 scripts/hold_correlation.py $(BUILD_DIR)/reports/hold_FF_5_1_grt.txt $(BUILD_DIR)/reports/hold_FF_$(LAYOUT).txt

@@ -57,6 +57,14 @@ Runs ``grt15-7``, ``grt15-8``, ``grt30-7`` and ``grt30-8`` run the final
 global route alone with 15 iterations, and the whole final step with 30,
 on the same held databases (probe copies of ``flow/grt.tcl``, 7 or 8
 threads); overflow is the router's final count.
+Runs ``grtm6-8`` and ``finalhold-8`` (``closure.rst`` section 17) ran the
+final step of commit ``e659b2f`` and its last hold sessions on the held
+database of ``route-8`` (3 threads); the hold of ``finalhold-8`` is its
+last session's (mode ``func`` at FF). Runs ``place-9`` to ``route-9`` are
+one ``make signoff`` from an empty build folder on ``e659b2f``; the setup
+of ``grt-8`` is on the final global route's guides, its hold that of the
+last of the one-corner sessions after that route (each at least
++19.8 ps), and its area that of the final route before those sessions.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -121,4 +129,9 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``grt15-8``            see record  global rt  n/a       n/a       n/a    none      n/a      n/a       ``closure.rst``
 ``grt30-7``            see record  global rt  +30.0     0         n/a    none      n/a      n/a       ``closure.rst``
 ``grt30-8``            see record  global rt  n/a       n/a       n/a    stopped   n/a      n/a       ``closure.rst``
+``grtm6-8``            see record  global rt  +30.0     0         n/a    none      n/a      n/a       ``closure.rst``
+``finalhold-8``        see record  global rt  n/a       n/a       +20.0  none      n/a      n/a       ``closure.rst``
+``place-9``            e659b2f     placed     +10.3     0         n/a    n/a       n/a      26,528    ``closure.rst``
+``cts-10``             e659b2f     tree       +0.1      0         +4.6   n/a       n/a      27,403    ``closure.rst``
+``grt-8``              e659b2f     global rt  +30.1     0         +20.0  none      n/a      30,126    ``closure.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

@@ -116,7 +116,7 @@ floorplan check. The stages can also be run one at a time:
 | `make floorplan` | `build/mrp/2_floorplan.odb`: outline, bank rows, channels, pins, taps, power grid |
 | `make place` | `build/mrp/3_place.odb`: scan flip-flops and chains, placement, repair, reports and picture |
 | `make cts` | `build/mrp/4_cts.odb`: clock gates whose registers stand in places that macros keep apart cloned, one to each place; clock tree (clusters of 12 sinks within 30 um; wide leaves and leaves with sinks past a macro split, a buffer driver's extra groups on copies of it at the same level; registers left on a branch net among leaf buffers given a leaf buffer of their own), SRAM clock taps, ungated port registers more than 25 ps after the port registers' mean moved to an earlier tree net that brings them to the mean from above, through a leaf buffer of their own where needed, output ports that share a register's repeater with other logic given a copy of it of their own, setup repair at both corners, hold repair at the fast corner |
-| `make grt` | `build/mrp/5_1_grt.odb`: clock drivers upsized and hold repaired before global routing (both corners in mode `func`, then modes `shift` and `func` at SS and FF each alone, 20 ps margin); global routing and, on its parasitics, slew and capacitance (52% slew margin), setup with a margin, port buffers and slew again; the four one-corner hold sessions again, timed on the global route's guides, their buffers routed incrementally; a final global route, whose clock leaves routed round a macro are split and routed again (listed in `build/mrp/reports/grt_clock_detours.txt`) |
+| `make grt` | `build/mrp/5_1_grt.odb`: clock drivers upsized and hold repaired before global routing (both corners in mode `func`, then modes `shift` and `func` at SS and FF each alone, 20 ps margin); global routing and, on its parasitics, slew and capacitance (52% slew margin), setup with a margin, port buffers and slew again; the four one-corner hold sessions again, timed on the global route's guides, their buffers routed incrementally; a final global route (M6 keeps 10% of its tracks back in every global route, M2 45% and M3 35%, the other layers 25%), whose clock leaves routed round a macro are split and routed again (listed in `build/mrp/reports/grt_clock_detours.txt`), the same repairs, written as `5_1_final.odb`; then the four one-corner hold sessions once more on its guides |
 | `make route` | `build/mrp/5_2_route.odb`: detailed routing, then fill |
 | `make final` | `build/mrp/6_final.odb`, `.def`, `.v`: the routed database with instances renamed apart from nets; `make build/mrp/6_final.gds` streams its GDS |
 | `make eco` | `build/mrp/6_eco.odb`, `.def`, `.v` and `6_eco.gds`: the ECO round on the sign-off extraction of `6_final` in sessions of one mode at one corner (a fix session in `func` at SS: detoured clock leaves split, port registers lifted from behind split buffers, stronger drivers on nets over the slew limit, setup; then hold in `func` and `shift` at FF and SS), then the whole block routed again on the round's placement, globally and in detail, and fill; judged with `LAYOUT=6_eco` |

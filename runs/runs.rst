@@ -65,6 +65,12 @@ one ``make signoff`` from an empty build folder on ``e659b2f``; the setup
 of ``grt-8`` is on the final global route's guides, its hold that of the
 last of the one-corner sessions after that route (each at least
 +19.8 ps), and its area that of the final route before those sessions.
+Run ``ssread-9`` times the two sign-off misses of ``signoff-10`` with the
+flow's timer at SS alone on the guides of ``route-9`` and on its routed
+database with the extraction of ``signoff-10``; its figures are those of
+the extraction. Run ``holdcorr-2`` is the hold-correlation reading of
+``route-9`` (commit ``e659b2f``); its hold is the least FF hold slack in
+mode ``func`` on the routed layout.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -134,4 +140,8 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``place-9``            e659b2f     placed     +10.3     0         n/a    n/a       n/a      26,528    ``closure.rst``
 ``cts-10``             e659b2f     tree       +0.1      0         +4.6   n/a       n/a      27,403    ``closure.rst``
 ``grt-8``              e659b2f     global rt  +30.1     0         +20.0  none      n/a      30,126    ``closure.rst``
+``route-9``            e659b2f     routed     n/a       n/a       n/a    none      0        30,145    ``closure.rst``
+``signoff-10``         e659b2f     sign-off   -4.1      -4.1      -7.0   n/a       n/a      n/a       ``signoff.rst``
+``ssread-9``           see record  reading    -4.1      -4.1      -7.0   n/a       n/a      n/a       ``closure.rst``
+``holdcorr-2``         see record  reading    n/a       n/a       +1.3   n/a       n/a      n/a       ``closure.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

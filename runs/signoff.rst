@@ -595,3 +595,51 @@ memory after 5 min 33 s. It gave::
 
   SIGNOFF PASS mrp: 29 passed; not applicable: lock, frozen, antenna,
     levels, faults
+
+9 Run ``signoff-10``: the routed layout of ``route-9``
+------------------------------------------------------
+
+``signoff-10`` is the sign-off run of ``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` from a clean checkout of ``e659b2f`` with an empty
+build folder, one invocation of make (``runs/closure.rst`` section 17).
+It ran ``signoff run signoff/mrp.toml -j 12 -D layout=6_final --record``
+with signoff 1.6d, then the own checks. Verdict::
+
+  SIGNOFF FAIL mrp (not signed off): 27 passed; failed: slack; not
+    applicable: lock, frozen, antenna, levels, faults, record
+
+The failed items, with the tool's lines::
+
+  fail setup/func/SS: -0.004051 ns (at least 0),
+    u_engine.u_sched.hist_level[1]_reg/QN to
+    u_engine.u_xbar.hist_return_digit[7]_reg/D; 1 of 40315 endpoints
+    miss, by 0.004051 ns in all
+  fail hold/func/SS: -0.00696 ns (at least 0),
+    u_engine.u_xbar.u_bank[3].u_ram.u_sram/rd_out[47] to
+    u_engine.u_xbar.bank_output[815]_reg/D; 53 of 40313 endpoints miss,
+    by 0.1671 ns in all
+  fail hold/shift/SS: the same path, 53 of 40329 endpoints miss, by
+    0.1671 ns in all
+
+The other timing items passed, among them hold at FF in both modes at
++1.3 ps (``u_out_link.completion_error[0]_reg/QN`` to
+``u_regs.done_pending_error[0]_reg/D``, the path of ``signoff-8``), hold
+at TT at +21.1 ps (``func``) and +16.5 ps (``shift``), setup at TT and
+FF, the output items (``axil_phase`` +20.4 ps at SS), port skew
+(19.8 ps at SS on ``clk``) and clock slew (32.2 ps). Slew (worst
+264.1 ps at SS against 320), capacitance, ``gatesim`` (24 of 24), ``rtl``
+(7 of 7), ``equiv``, drc, lvs and IR drop (1.58%, 11.1 mV) passed. Power
+on the workload at TT is 125.0 mW and the wire length 897,483 um.
+
+The run wrote its figures into ``runs/signoff.csv`` of its checkout
+(``N/A record: 18 figures were written to runs/signoff.csv, not
+compared``). Those figures are of a layout that is not signed off, so the
+committed file keeps the figures of ``signoff-9``, the signed-off layout
+of ``route-7``.
+
+The own checks on the same layout passed: latency (every read at 4
+cycles, writes at 3 to 4), four-state reset (4 runs), scan flush of all
+16 chains from two random starts, SLVT share 0.65% (873 of 133,880 standard
+cells), outline, and idle power 4.49% (1.160 mW against 25.834 mW).
+``make signoff`` exited 2 on the verdict, after 4 h 6 min 24 s in all;
+the sign-off run took 23 min 44 s of it.

@@ -49,26 +49,48 @@ passed `make -f flow/views.mk check-views` (24 checks);
 `doc/integration.rst` describes them.
 
 **Open.** No `make signoff` whose own verdict is `SIGNOFF PASS` has yet run
-to its end from a clean checkout (the closure's last condition): the one of
-`route-7` printed `SIGNOFF FAIL` on the stale pending row, and a second one
-on `a1b8b69` (run `route-8`) was stopped in its final global route, which
-had not converged after 64 min (`runs/closure.rst` section 16). These
-weaknesses are known and left:
+to its end from a clean checkout (the closure's last condition). The one
+of `route-7` printed `SIGNOFF FAIL` on the stale pending row; the one on
+`a1b8b69` (run `route-8`) was stopped in a final global route that did
+not converge (`runs/closure.rst` section 16). Commit `e659b2f` keeps back
+only 10% of M6 in global routing (over the banks the only horizontal
+layer) and repairs hold once more on the final global route's guides.
+Its `make signoff` (run `route-9`, 4 h 6 min from a clean checkout with
+an empty build folder) routed without overflow and with no detailed-routing
+marker, and its sign-off run `signoff-10` gave `SIGNOFF FAIL`:
 
-* The hold margin at FF is +1.8 ps on one path. Its causes were read
-  (`runs/closure.rst` section 15, `make hold-correlation`): the final
-  global route routes the held layout anew, and the extraction reads that
-  path's short data nets lighter than the guides. A top whose flat timing
-  reads hold a few ps worse than the block alone will see this path first.
-* The placement step does not always repeat at a fixed thread count: three
-  runs of it agreed and `route-7`'s differed in four pairs of swapped
-  inverters, from the same inputs on the same machine, and from there the
-  runs part. In `route-8` the first global route then detoured a
-  scan-enable net into 24 pins over the slew limit, and its held layout
-  does not route without overflow: with 30 iterations the final step
-  stopped on `GRT-0116`, over the east end of bank 11 where a clock
-  branch crosses the crossbar's operation data. The routing margin there
-  is thin, and no fix was tried.
+* Setup -4.1 ps at SS on one endpoint (`u_sched.hist_level[1]` to
+  `u_xbar.hist_return_digit[7]`), and hold -7.0 ps at SS in both modes on
+  53 endpoints that take SRAM read data straight from the macro
+  (`u_bank[3]`'s `rd_out[47]` to `bank_output[815]`). Every other item and
+  every own check passed (`runs/signoff.rst` section 9).
+* Cause, read in `ssread-9` (`runs/closure.rst` section 17): the
+  global-route estimate read the bank's clock-lead nets 55% heavier than the
+  extraction (`clk_bank_0_root` 47.2 fF against 30.5 fF), so the macro's
+  clock comes 30.9 ps earlier on the routed layout than the hold sessions
+  saw. It also read the setup path's signal nets lighter, which makes that
+  data path 37.1 ps slower. The margins on the guides (30 ps setup, 20 ps
+  hold) did not cover either path.
+* The flow's ECO round (`make eco`) routes the whole block again. That
+  could not end and be signed off before this session's landing time, so
+  it was not run. No ECO that routes only the changed nets, and no margin
+  that follows the clock nets' estimate, has been tried.
+
+These weaknesses are known and left:
+
+* The hold margin at FF is +1.8 ps on `route-7` and +1.3 ps on `route-9`,
+  on the same path. Its causes were read (`runs/closure.rst` sections 15
+  and 17, `make hold-correlation`). The final global route's share is now
+  repaired by the last hold sessions (in `route-9` they took an endpoint
+  from -11.6 ps back to +20.0 ps). The extraction's share stands: up to
+  23.8 ps taken from the guides, most on the `u_regs.done_pending_*`
+  registers. A top whose flat timing reads hold a few ps worse than the
+  block alone will see this path first.
+* The placement step does not always repeat at a fixed thread count. Of
+  five runs from the same inputs on the same machine, `det-a`, `det-b` and
+  `route-8` agree. `route-7` and `route-9` each differ from them, and from
+  each other, in 9 to 50 instances, mostly swapped inverters after the
+  bank-input scan flip-flops. The cause was not found.
 * A final step that keeps the hold sessions' guides instead of routing
   anew stopped on `RSZ-0074` in repair on the stored guides, and was not
   kept.
@@ -138,7 +160,7 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
 takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
-Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Run `route-7` with `signoff-8`, one `make signoff THREADS=12` from an empty build folder, took 4 h 35 min in all (detailed routing 7,732 s, 46.4 GB at the peak; `runs/closure.rst` section 14). Run `route-8`, the same on `a1b8b69`, reached its final global route after 1 h 39 min of stages and was stopped there 64 min later (`runs/closure.rst` section 16). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
+Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Run `route-7` with `signoff-8`, one `make signoff THREADS=12` from an empty build folder, took 4 h 35 min in all (detailed routing 7,732 s, 46.4 GB at the peak; `runs/closure.rst` section 14). Run `route-8`, the same on `a1b8b69`, reached its final global route after 1 h 39 min of stages and was stopped there 64 min later (`runs/closure.rst` section 16). Run `route-9` with `signoff-10`, one `make signoff THREADS=12` from an empty build folder on `e659b2f`, took 4 h 6 min in all (detailed routing 7,014 s, 46.5 GB at the peak; `runs/closure.rst` section 17). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
 synthesis, 19 for placement, 10 for the tree and its hold repair, 11 for the
 clock and hold repairs before global routing, 40 for the first global route
 and its repairs, 4 for the second hold sessions, 17 for the final global

@@ -70,7 +70,12 @@ flow's timer at SS alone on the guides of ``route-9`` and on its routed
 database with the extraction of ``signoff-10``; its figures are those of
 the extraction. Run ``holdcorr-2`` is the hold-correlation reading of
 ``route-9`` (commit ``e659b2f``); its hold is the least FF hold slack in
-mode ``func`` on the routed layout.
+mode ``func`` on the routed layout. Run ``netcap-9`` compares the wire
+capacitance of every net on the guides and in the extraction of
+``route-9``. Run ``eco-9`` is the ECO round's sessions run by hand on
+the routed layout of ``route-9`` with the extraction of ``signoff-10``:
+its fix session crashed, and its slack and hold are the flow's timer
+after the four hold sessions, before any routing.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -144,4 +149,6 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``signoff-10``         e659b2f     sign-off   -4.1      -4.1      -7.0   n/a       n/a      n/a       ``signoff.rst``
 ``ssread-9``           see record  reading    -4.1      -4.1      -7.0   n/a       n/a      n/a       ``closure.rst``
 ``holdcorr-2``         see record  reading    n/a       n/a       +1.3   n/a       n/a      n/a       ``closure.rst``
+``netcap-9``           see record  reading    n/a       n/a       n/a    n/a       n/a      n/a       ``closure.rst``
+``eco-9``              see record  ECO        -4.1      -4.1      +10.8  n/a       n/a      n/a       ``closure.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

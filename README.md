@@ -70,11 +70,18 @@ marker, and its sign-off run `signoff-10` gave `SIGNOFF FAIL`:
   clock comes 30.9 ps earlier on the routed layout than the hold sessions
   saw. It also read the setup path's signal nets lighter, which makes that
   data path 37.1 ps slower. The margins on the guides (30 ps setup, 20 ps
-  hold) did not cover either path.
+  hold) did not cover either path. Over all nets (`netcap-9`), the
+  estimate reads clock wires about 17% heavier than the extraction and
+  signal wires about 4% heavier.
 * The flow's ECO round (`make eco`) routes the whole block again. That
   could not end and be signed off before this session's landing time, so
-  it was not run. No ECO that routes only the changed nets, and no margin
-  that follows the clock nets' estimate, has been tried.
+  it was not run through make. Its sessions were run by hand on the
+  routed layout (`eco-9`). The fix session crashed with signal 11 in its
+  setup repair, so the round as committed cannot repair the setup miss.
+  The four hold sessions lifted hold to +10.8 ps at SS and +10.9 ps at FF
+  with 149 buffers, on the flow's timer, before any routing. No ECO that
+  routes only the changed nets, and no margin that follows the clock
+  nets' estimate, has been tried.
 
 These weaknesses are known and left:
 
@@ -98,8 +105,8 @@ These weaknesses are known and left:
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
 | Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-8` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
-| Setup at SS with OCV, `func` | slack at least 0 | +9.1 ps at SS inside the block; +32.5 ps at SS on `axil_phase` | `signoff-8`, `signoff-9` on run `route-7`, commit `29d2644` | met |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +1.8 ps at FF in both modes; +8.9 ps at SS | `signoff-8`, `signoff-9` on run `route-7` | met (thin at FF) |
+| Setup at SS with OCV, `func` | slack at least 0 | +9.1 ps at SS inside the block; +32.5 ps at SS on `axil_phase`. Latest run: -4.1 ps at SS on one endpoint | `signoff-8`, `signoff-9` on run `route-7`, commit `29d2644`; latest `signoff-10` on run `route-9`, commit `e659b2f` | met on `route-7`; missed on `route-9` (open) |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +1.8 ps at FF in both modes; +8.9 ps at SS. Latest run: -7.0 ps at SS on 53 endpoints, +1.3 ps at FF | `signoff-8`, `signoff-9` on run `route-7`; latest `signoff-10` on run `route-9` | met on `route-7` (thin at FF); missed on `route-9` (open) |
 | Slew | 320 ps data | no pin over at any corner, worst 301.9 ps at SS | `signoff-8` on run `route-7` | met |
 | Clock slew and port skew | 60 ps clock slew, 50 ps port skew | met | `signoff-8` on run `route-7` | met |
 | RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-8` on run `route-7` | met |

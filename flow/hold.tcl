@@ -68,7 +68,19 @@ report_to hold_before_[file rootname $hold_output].txt {
 if {$hold_parasitics eq "global_route"} {
   global_route -start_incremental
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# On the guides the sessions keep the setup margin of the repair on the
+# global route, and at the slow corner its own hold margin (the settings,
+# Routing section, give the measured losses behind both)
+if {$hold_parasitics eq "global_route"} {
+  if {$hold_corner eq "slow"} {
+    set hold_margin $grt_hold_margin_slow_ps
+  }
+  set hold_setup_margin $grt_setup_margin_ps
+} else {
+  set hold_setup_margin 0
+}
+puts "Hold margin $hold_margin ps, setup margin $hold_setup_margin ps"
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 set cells_after [llength [[ord::get_db_block] getInsts]]
 join_channel_groups
 legalize
@@ -78,10 +90,32 @@ if {$hold_parasitics eq "global_route"} {
 check_placement -verbose
 hold_estimate
 
+# In mode func at the slow corner on the guides, setup is repaired once more
+# after the hold buffers are routed. In a probe of this session on route-9's
+# 5_1_final, the incremental route took u_xbar.hist_return_digit[7] from
+# +32.0 ps to +22.9 ps on the guides, with no hold buffer on its path: the
+# wire of a 32-load net to one of its sinks came out 10 ps slower. Hold
+# buffers stay (no buffer removal), and the session at the fast corner in
+# mode func follows this one.
+set setup_cells 0
+if {$hold_parasitics eq "global_route" && $hold_mode eq "func" && $hold_corner eq "slow"} {
+  set cells_before_setup [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $grt_setup_margin_ps -skip_buffer_removal
+  join_channel_groups
+  legalize
+  global_route -end_incremental
+  check_placement -verbose
+  hold_estimate
+  set setup_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_setup}]
+}
+
 report_to hold_[file rootname $hold_output].txt {
   puts "Hold buffers added: [expr {$cells_after - $cells_before}]"
+  puts "Cells added by the setup repair: $setup_cells"
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
+  report_worst_slack -max -digits 1
   report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1
 }
 

@@ -267,8 +267,27 @@ set grt_layer_adjustments {M2 0.45 M3 0.35 M6 0.10}
 set clock_slew_target_ps  50
 set grt_slew_margin       52
 set grt_cap_margin        10
-set grt_setup_margin_ps   30
+# Setup margin on the guides: in route-9 the one setup miss of signoff-10
+# (u_sched.hist_level[1] to u_xbar.hist_return_digit[7], -4.1 ps) read
+# +31.9 ps on the guides of 5_1_grt, 36.0 ps more than extracted, since its
+# signal nets came out heavier routed than their guides; 45 ps is that
+# error and 9 ps. The hold sessions on the guides keep it as well: in
+# route-9 the last sessions took setup on the guides from +30.1 ps to
+# +16.8 ps, since their hold repair kept setup at zero only
+set grt_setup_margin_ps   45
 set grt_hold_margin_ps    20
+# At the slow corner the sessions on the guides keep a larger hold margin.
+# In route-9 the 52 endpoints that missed hold at SS in signoff-10 (SRAM
+# read data straight into bank_output registers, -7.0 ps) read 21.6 ps to
+# 27.5 ps on the guides of 5_1_grt, and the endpoints that extract under
+# 10 ps lose a median 28.5 ps and at most 29.7 ps from the guides to the
+# extracted layout (the guides read the banks' clock-lead nets heavier than
+# extracted, so the macro clock arrives earlier routed). 40 ps is that loss
+# and 10 ps; on the guides of 5_1_grt 625 endpoints stood under 40 ps at SS,
+# 608 of them bank_output registers. At the fast corner 15,424 endpoints
+# stand under 30 ps, so the fast corner keeps 20 ps (its largest loss in
+# holdcorr-2 was 23.8 ps, and signoff-10 gave +1.3 ps)
+set grt_hold_margin_slow_ps 40
 # The hold margin ahead of global routing covers the placement estimate's
 # optimism. On route-2 the estimate stood above the extracted fast-corner
 # slack by up to 19.4 ps at endpoints under 10 ps (15.4 ps at the 99th

@@ -75,7 +75,10 @@ capacitance of every net on the guides and in the extraction of
 ``route-9``. Run ``eco-9`` is the ECO round's sessions run by hand on
 the routed layout of ``route-9`` with the extraction of ``signoff-10``:
 its fix session crashed, and its slack and hold are the flow's timer
-after the four hold sessions, before any routing.
+after the four hold sessions, before any routing. Run ``ssmargin-9``
+(``closure.rst`` section 18) is the ``func`` SS hold session of commit
+``901a9ce`` run by hand twice on ``route-9``'s final global route; its
+slack is setup on the guides after the second run, and its hold is at SS.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -151,4 +154,5 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``holdcorr-2``         see record  reading    n/a       n/a       +1.3   n/a       n/a      n/a       ``closure.rst``
 ``netcap-9``           see record  reading    n/a       n/a       n/a    n/a       n/a      n/a       ``closure.rst``
 ``eco-9``              see record  ECO        -4.1      -4.1      +10.8  n/a       n/a      n/a       ``closure.rst``
+``ssmargin-9``         see record  global rt  +45.4     0         +39.8  none      n/a      n/a       ``closure.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

@@ -78,7 +78,14 @@ its fix session crashed, and its slack and hold are the flow's timer
 after the four hold sessions, before any routing. Run ``ssmargin-9``
 (``closure.rst`` section 18) is the ``func`` SS hold session of commit
 ``901a9ce`` run by hand twice on ``route-9``'s final global route; its
-slack is setup on the guides after the second run, and its hold is at SS.
+slack is setup on the guides after the second run, and its hold is at SS. Run
+``route-10`` (``make signoff`` of ``901a9ce``) was ended with its machine
+before its verdict was read, and none of its figures is used. Runs
+``place-11``, ``cts-12``, ``grt-10`` and ``route-11`` are the stages of
+one ``make signoff`` of ``0d8c1fa`` (the flow of ``901a9ce``) from a
+clean checkout, on a new machine; the hold of ``grt-10`` is that of the
+last session on the final guides (mode ``func`` at FF). ``signoff-11``
+is its sign-off run, which passed.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -155,4 +162,10 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``netcap-9``           see record  reading    n/a       n/a       n/a    n/a       n/a      n/a       ``closure.rst``
 ``eco-9``              see record  ECO        -4.1      -4.1      +10.8  n/a       n/a      n/a       ``closure.rst``
 ``ssmargin-9``         see record  global rt  +45.4     0         +39.8  none      n/a      n/a       ``closure.rst``
+``place-11``           0d8c1fa     placed     +10.3     0         n/a    n/a       n/a      26,528    ``closure.rst``
+``cts-12``             0d8c1fa     tree       +0.1      0         +4.6   n/a       n/a      27,403    ``closure.rst``
+``grt-10``             0d8c1fa     global rt  +45.3     0         +20.0  none      n/a      30,181    ``closure.rst``
+``route-10``           901a9ce     routed     n/a       n/a       n/a    n/a       n/a      n/a       ``closure.rst``
+``route-11``           0d8c1fa     routed     n/a       n/a       n/a    none      0        30,198    ``closure.rst``
+``signoff-11``         0d8c1fa     sign-off   +25.7     0         +1.1   n/a       n/a      n/a       ``signoff.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

@@ -643,3 +643,63 @@ cycles, writes at 3 to 4), four-state reset (4 runs), scan flush of all
 cells), outline, and idle power 4.49% (1.160 mW against 25.834 mW).
 ``make signoff`` exited 2 on the verdict, after 4 h 6 min 24 s in all;
 the sign-off run took 23 min 44 s of it.
+
+10 Run ``signoff-11``: the routed layout of ``route-11``
+--------------------------------------------------------
+
+``signoff-11`` is the sign-off run of ``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` from a clean checkout of ``0d8c1fa`` (the flow of
+``901a9ce``) with an empty build folder, one invocation of make
+(``runs/closure.rst`` section 18). It ran ``signoff run signoff/mrp.toml
+-j 12 -D layout=6_final --record`` with signoff 1.6d, then the own checks.
+Verdict::
+
+  SIGNOFF PASS mrp: 28 passed; not applicable: lock, frozen, antenna,
+    levels, faults, record
+
+The worst timing items, with the tool's lines::
+
+  pass setup/func/SS: 0.025742 ns (at least 0),
+    u_engine.u_sched.hist_level[2]_reg/QN to
+    u_engine.u_xbar.hist_return_digit[4]_reg/D
+  pass output_setup/func/SS: 0.050027 ns (at least 0),
+    u_clocks.axil_phase_reg/QN to axil_phase
+  pass hold/func/SS: 0.011193 ns (at least 0),
+    u_engine.u_xbar.u_bank[3].u_ram.u_sram/rd_out[62] to
+    u_engine.u_xbar.bank_output[830]_reg/D
+  pass hold/shift/SS: 0.011193 ns, the same path
+  pass hold/func/TT: 0.021452 ns (at least 0),
+    u_out_link.completion_error[0]_reg/QN to
+    u_regs.done_pending_error[0]_reg/D
+  pass hold/func/FF: 0.001143 ns (at least 0), the same path
+  pass hold/shift/FF: 0.001143 ns, the same path
+  pass slew/func/SS: 0 pins over; worst _145556__clone_1/SE 0.2723 ns
+    (at most 0.32)
+
+and from the ``clocks`` group::
+
+  pass slew/func/TT: 38.913 ps (at most 60),
+    u_engine.u_xbar.u_bank[5].bank_write_data_q[45]_reg/CLK; 0 of
+    19373 pins over
+  pass port_skew/func/SS/clk: 0.020965 ns (at most 0.05),
+    u_clocks.axil_phase_reg/CLK at 0.5224, mean 0.5014; 0 of 462 port
+    registers over
+
+Capacitance, ``gatesim`` (24 of 24), ``rtl`` (7 of 7), ``equiv``, drc,
+lvs, routing and IR drop passed. Power on the workload at TT is
+125.2 mW (the SRAM macros 99.2 mW by their stated figures), the static IR
+drop 1.58% (11.1 mV, an estimate on the SRAMs' stated power), the wire
+length 905,115 um with 1,321,592 vias, and 134,617 standard cells stand in
+the routed layout (18,342 um2). The run's last group, ``routing``, ended
+at 1,620 s. It renewed ``runs/signoff.csv``, which now holds these
+figures in place of those of ``signoff-9``.
+
+The own checks on the same layout passed: latency (65,964 reads, every
+read at 4 cycles, writes at most 4), four-state reset (4 runs), scan
+flush of all 16 chains from two random starts, SLVT share 0.72% (965 of
+134,617 standard cells), outline, and idle power 4.47% (1.163 mW against
+26.002 mW of standard-cell power). ``make signoff`` exited 0 after
+5 h 24 min 39 s in all, at 46.0 GB of resident memory at its peak.
+
+The hold margin at FF is the thinnest figure of the run: +1.1 ps on the
+path that section 8 and ``runs/closure.rst`` section 15 describe.

@@ -13,9 +13,9 @@ project's own Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/mrp-final.png)
 
-The picture shows run `route-7` (see `runs/runs.rst` and `runs/closure.rst`
-section 14): the routed and filled layout of one `make signoff` from a clean
-checkout with an empty build folder (commit `29d2644`), with
+The picture shows run `route-11` (see `runs/runs.rst` and `runs/closure.rst`
+section 18): the routed and filled layout of one `make signoff` from a clean
+checkout with an empty build folder (commit `0d8c1fa`), with
 buffer 0 as the north row of banks, buffer 1 as the south row, the bin queue
 above the south row, the band of logic between them, and the link pins
 spread over the west and east edges by the written pin plan.
@@ -29,98 +29,82 @@ changed once after freeze, at `298d059`, to drop a constant and a dead
 register bit that the `rtl` check could not match (`runs/rtl-freeze.rst`).
 The outline is 255.0 um x 209.0 um (53,295 um2).
 
-**The block is signed off on the layout of run `route-7`.** That layout is
-one `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean checkout
-with an empty build folder on commit `29d2644`, 4 h 35 min in one
-invocation of make. Its sign-off run, `signoff-8`, passed every timing
-item. Its verdict was `SIGNOFF FAIL` only because the pending row of the
-earlier misses was still there and nothing failed under it. The row was
-removed at `4e8e92f`. `signoff run signoff/mrp.toml -j 8 -D layout=6_final
---record` on the same layout and build folder (`signoff-9`, no flow input
-changed) then gave `SIGNOFF PASS mrp: 28 passed`. Every own check passed on
-that layout (`runs/signoff.rst` section 8). `signoff/pending` is empty.
+**The block is signed off on the layout of run `route-11`.** That layout
+is one `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean
+checkout with an empty build folder on commit `0d8c1fa` (the flow of
+`901a9ce`; the commit after it changes only records), 5 h 24 min in one
+invocation of make, which exited 0. Its sign-off run, `signoff-11`,
+printed `SIGNOFF PASS mrp: 28 passed` (not applicable: lock, frozen,
+antenna, levels, faults, record), and every own check passed on the same
+layout (`runs/signoff.rst` section 10). It is the first `make signoff`
+from a clean checkout whose own verdict is `SIGNOFF PASS`.
+`signoff/pending` is empty, and `runs/signoff.csv` holds the figures of
+`signoff-11`.
 
-**Release 1.0** is commit `29d2644`, the flow of run `route-7`, with its
-records in the commits after it. An earlier mark at `22d09f8` (run
-`route-6`, built in two invocations of make and not signed off) is
-withdrawn. The release run, `signoff run signoff/mrp.toml --release -j 8 -D layout=6_final --out build/signoff/mrp.release` on that layout, gave `SIGNOFF PASS mrp: 29 passed` (`runs/signoff.rst` section 8). The hand-off views of that layout were built by
-`make -f flow/views.mk views` (the file that `make views` includes) and
-passed `make -f flow/views.mk check-views` (24 checks);
-`doc/integration.rst` describes them.
+The margins that closed the last misses of `route-9` (`signoff-10`: setup
+-4.1 ps and hold -7.0 ps at SS) were set from the losses measured from
+the global-route guides to the extracted layout (`runs/closure.rst`
+sections 17 and 18): 45 ps of setup margin kept through every hold
+session on the guides, and 40 ps of hold margin at SS on the guides.
 
-**Open.** No `make signoff` whose own verdict is `SIGNOFF PASS` has yet run
-to its end from a clean checkout (the closure's last condition). The one
-of `route-7` printed `SIGNOFF FAIL` on the stale pending row; the one on
-`a1b8b69` (run `route-8`) was stopped in a final global route that did
-not converge (`runs/closure.rst` section 16). Commit `e659b2f` keeps back
-only 10% of M6 in global routing (over the banks the only horizontal
-layer) and repairs hold once more on the final global route's guides.
-Its `make signoff` (run `route-9`, 4 h 6 min from a clean checkout with
-an empty build folder) routed without overflow and with no detailed-routing
-marker, and its sign-off run `signoff-10` gave `SIGNOFF FAIL`:
+**Release 1.0** is commit `29d2644`, the flow of run `route-7` (signed
+off as `signoff-9`, `runs/signoff.rst` section 8), with its records in the
+commits after it. Its release run,
+`signoff run signoff/mrp.toml --release -j 8 -D layout=6_final --out build/signoff/mrp.release`,
+gave `SIGNOFF PASS mrp: 29 passed`. No release run and no `make views`
+has been made on the layout of `route-11`. The hand-off views of
+`route-7` were built by `make -f flow/views.mk views` (the file that
+`make views` includes) and passed `make -f flow/views.mk check-views`
+(24 checks); `doc/integration.rst` describes them.
 
-* Setup -4.1 ps at SS on one endpoint (`u_sched.hist_level[1]` to
-  `u_xbar.hist_return_digit[7]`), and hold -7.0 ps at SS in both modes on
-  53 endpoints that take SRAM read data straight from the macro
-  (`u_bank[3]`'s `rd_out[47]` to `bank_output[815]`). Every other item and
-  every own check passed (`runs/signoff.rst` section 9).
-* Cause, read in `ssread-9` (`runs/closure.rst` section 17): the
-  global-route estimate read the bank's clock-lead nets 55% heavier than the
-  extraction (`clk_bank_0_root` 47.2 fF against 30.5 fF), so the macro's
-  clock comes 30.9 ps earlier on the routed layout than the hold sessions
-  saw. It also read the setup path's signal nets lighter, which makes that
-  data path 37.1 ps slower. The margins on the guides (30 ps setup, 20 ps
-  hold) did not cover either path. Over all nets (`netcap-9`), the
-  estimate reads clock wires about 17% heavier than the extraction and
-  signal wires about 4% heavier.
-* The flow's ECO round (`make eco`) routes the whole block again. That
-  could not end and be signed off before this session's landing time, so
-  it was not run through make. Its sessions were run by hand on the
-  routed layout (`eco-9`). The fix session crashed with signal 11 in its
-  setup repair, so the round as committed cannot repair the setup miss.
-  The four hold sessions lifted hold to +10.8 ps at SS and +10.9 ps at FF
-  with 149 buffers, on the flow's timer, before any routing. No ECO that
-  routes only the changed nets, and no margin that follows the clock
-  nets' estimate, has been tried.
+**Open.** Nothing fails sign-off. Run `route-10` (the same `make
+signoff` of `901a9ce`) was ended with its machine before its verdict was
+read, and is not used. The ECO round (`make eco`) still routes the whole
+block again, and its fix session crashed with signal 11 in setup repair
+on `route-9`'s routed layout (`eco-9`, `runs/closure.rst` section 17);
+no ECO was needed on `route-11`.
 
 These weaknesses are known and left:
 
-* The hold margin at FF is +1.8 ps on `route-7` and +1.3 ps on `route-9`,
-  on the same path. Its causes were read (`runs/closure.rst` sections 15
-  and 17, `make hold-correlation`). The final global route's share is now
-  repaired by the last hold sessions (in `route-9` they took an endpoint
-  from -11.6 ps back to +20.0 ps). The extraction's share stands: up to
-  23.8 ps taken from the guides, most on the `u_regs.done_pending_*`
-  registers. A top whose flat timing reads hold a few ps worse than the
-  block alone will see this path first.
+* The hold margin at FF is +1.1 ps on `route-11` (+1.8 ps on `route-7`,
+  +1.3 ps on `route-9`), on the same path. Its causes were read
+  (`runs/closure.rst` sections 15 and 17, `make hold-correlation`). The
+  final global route's share is repaired by the last hold sessions. The
+  extraction's share stands: up to 23.8 ps taken from the guides, most on
+  the `u_regs.done_pending_*` registers, against a 20 ps margin at FF
+  that was not raised. A top whose flat timing reads hold a few ps worse
+  than the block alone will see this path first.
 * The placement step does not always repeat at a fixed thread count. Of
-  five runs from the same inputs on the same machine, `det-a`, `det-b` and
-  `route-8` agree. `route-7` and `route-9` each differ from them, and from
-  each other, in 9 to 50 instances, mostly swapped inverters after the
-  bank-input scan flip-flops. The cause was not found.
+  the runs from the same inputs, `det-a`, `det-b` and `route-8` agree;
+  `route-7` and `route-9` each differ from them, and from each other, in
+  9 to 50 instances, mostly swapped inverters after the bank-input scan
+  flip-flops, and the difference is already present after global
+  placement. The cause was not found. `route-11` gave the same setup
+  after placement (+10.3 ps) and the same area as those runs; its
+  placement was not compared instance by instance.
 * A final step that keeps the hold sessions' guides instead of routing
   anew stopped on `RSZ-0074` in repair on the stored guides, and was not
   kept.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-8` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
-| Setup at SS with OCV, `func` | slack at least 0 | +9.1 ps at SS inside the block; +32.5 ps at SS on `axil_phase`. Latest run: -4.1 ps at SS on one endpoint | `signoff-8`, `signoff-9` on run `route-7`, commit `29d2644`; latest `signoff-10` on run `route-9`, commit `e659b2f` | met on `route-7`; missed on `route-9` (open) |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +1.8 ps at FF in both modes; +8.9 ps at SS. Latest run: -7.0 ps at SS on 53 endpoints, +1.3 ps at FF | `signoff-8`, `signoff-9` on run `route-7`; latest `signoff-10` on run `route-9` | met on `route-7` (thin at FF); missed on `route-9` (open) |
-| Slew | 320 ps data | no pin over at any corner, worst 301.9 ps at SS | `signoff-8` on run `route-7` | met |
-| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | met | `signoff-8` on run `route-7` | met |
-| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-8` on run `route-7` | met |
-| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start | `signoff-8` on run `route-7` | met |
-| SLVT share | at most 25% of cells | 0.70% (935 of 134,266 cells) | `make slvt-share` on run `route-7` | met |
-| Idle power | at most 15% of full-load cell power | 4.48% (1.163 mW idle, 25.973 mW on the workload, standard cells at TT) | `make idle-power` on run `route-7` | met |
-| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) | `signoff-8` on run `route-7` | met (estimate: SRAM power as stated) |
-| Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency`, RTL `298d059` | met |
-| Write latency, farthest bank | at most 4 cycles | 4 cycles (28,821 writes at 3, 4,161 at 4) | `make latency`, RTL `298d059` | met |
-| Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate`, RTL `298d059` | met |
-| Coverage | 90% of lines and branches | 99.294% of lines, 98.551% of branches | `signoff-5`, RTL `298d059` | met |
-| Utilization at placement | 52% | 52% with scan and taps | run `place-5` | met |
-| Aspect ratio | at most 1.3 | 1.22 (255 um x 209 um die), frozen | run `route-4` | met |
-| Cells | planned 50,000 | 95,014 after synthesis, 132,617 standard cells in the routed layout (88,286 with buffers aside) | `signoff-5` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
+| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-11` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
+| Setup at SS with OCV, `func` | slack at least 0 | +25.7 ps at SS inside the block; +50.0 ps at SS on `axil_phase` | `signoff-11` on run `route-11`, commit `0d8c1fa` | met |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +1.1 ps at FF in both modes; +11.2 ps at SS; +21.5 ps at TT | `signoff-11` on run `route-11`, commit `0d8c1fa` | met (thin at FF) |
+| Slew | 320 ps data | no pin over at any corner, worst 272.3 ps at SS | `signoff-11` on run `route-11` | met |
+| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 38.9 ps clock slew at TT; port skew 21.0 ps on `clk` at SS | `signoff-11` on run `route-11` | met |
+| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-11` on run `route-11` | met |
+| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start (24 of 24 items) | `signoff-11` on run `route-11` | met |
+| SLVT share | at most 25% of cells | 0.72% (965 of 134,617 standard cells) | `make slvt-share` on run `route-11` | met |
+| Idle power | at most 15% of full-load cell power | 4.47% (1.163 mW idle, 26.002 mW on the workload, standard cells at TT) | `make idle-power` on run `route-11` | met |
+| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) | `signoff-11` on run `route-11` | met (estimate: SRAM power as stated) |
+| Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency` in `make signoff` of run `route-11`, RTL `298d059` | met |
+| Write latency, farthest bank | at most 4 cycles | at most 4 cycles on every bank | `make latency` in `make signoff` of run `route-11`, RTL `298d059` | met |
+| Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate` in `make signoff` of run `route-11`, RTL `298d059` | met |
+| Coverage | 90% of lines and branches | 99.294% of lines, 98.551% of branches | `signoff-11`, RTL `298d059` | met |
+| Utilization at placement | 52% | 52.12% with scan and taps (target 52% +- 2) | `signoff-11` on run `place-11` | met |
+| Aspect ratio | at most 1.3 | 1.220 (255 um x 209 um die), frozen | `signoff-11` on run `route-11` | met |
+| Cells | planned 50,000 | 95,014 after synthesis, 134,617 standard cells in the routed layout (88,286 with buffers aside) | `signoff-11` on run `route-11` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
 
 ## Building and testing
 
@@ -167,7 +151,7 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
 takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
-Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Run `route-7` with `signoff-8`, one `make signoff THREADS=12` from an empty build folder, took 4 h 35 min in all (detailed routing 7,732 s, 46.4 GB at the peak; `runs/closure.rst` section 14). Run `route-8`, the same on `a1b8b69`, reached its final global route after 1 h 39 min of stages and was stopped there 64 min later (`runs/closure.rst` section 16). Run `route-9` with `signoff-10`, one `make signoff THREADS=12` from an empty build folder on `e659b2f`, took 4 h 6 min in all (detailed routing 7,014 s, 46.5 GB at the peak; `runs/closure.rst` section 17). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
+Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Run `route-7` with `signoff-8`, one `make signoff THREADS=12` from an empty build folder, took 4 h 35 min in all (detailed routing 7,732 s, 46.4 GB at the peak; `runs/closure.rst` section 14). Run `route-8`, the same on `a1b8b69`, reached its final global route after 1 h 39 min of stages and was stopped there 64 min later (`runs/closure.rst` section 16). Run `route-9` with `signoff-10`, one `make signoff THREADS=12` from an empty build folder on `e659b2f`, took 4 h 6 min in all (detailed routing 7,014 s, 46.5 GB at the peak; `runs/closure.rst` section 17). Run `route-11` with `signoff-11`, one `make signoff THREADS=12` from an empty build folder on `0d8c1fa`, took 5 h 24 min in all on a machine that runs the stages about 1.5 times slower than the one of the runs before it (detailed routing and fill 8,588 s, 46.0 GB at the peak; the sign-off run about 27 min; `runs/closure.rst` section 18). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
 synthesis, 19 for placement, 10 for the tree and its hold repair, 11 for the
 clock and hold repairs before global routing, 40 for the first global route
 and its repairs, 4 for the second hold sessions, 17 for the final global

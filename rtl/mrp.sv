@@ -109,6 +109,7 @@ module mrp #(
   logic        front_active;
   logic        engine_active;
   logic        engine_busy;
+  logic        status_busy;
   logic        completion_valid;
   logic [15:0] completion_tag;
   logic [1:0]  completion_error;
@@ -143,7 +144,7 @@ module mrp #(
     .job_count       (job_count),
     .job_tag         (job_tag),
     .front_busy      (front_active),
-    .engine_busy     (engine_busy),
+    .engine_busy     (status_busy),
     .pass1_error     (completion_valid & completion_error[0]),
     .pass2_error     (completion_valid & completion_error[1]),
     .done_valid      (completion_valid),
@@ -389,6 +390,11 @@ module mrp #(
     engine_busy_q <= engine_active | engine_offer;
     sorter_busy_q <= sorter_active | sorter_offer;
   end
+
+  // STATUS bit 1 holds while the scheduler has a job's levels or run entries,
+  // and while the sorter or the output link holds its records or its
+  // completion descriptor, as the sorter's registered busy term gives them.
+  assign status_busy = engine_busy | sorter_busy_q;
 
   assign front_enable  = front_busy_q | front_offer;
   assign engine_enable = engine_busy_q | engine_offer;

@@ -170,8 +170,36 @@ module mrp_regs (
                          | (write_index == INDEX_DONE_COUNT)
                          | (write_index == INDEX_LAST_TAG);
 
-  assign start_request = write_taken & (write_index == INDEX_START) & w_strb_in[0] & w_data_in[0];
-  assign start_refused = start_request & (queue_full | core_port_reset | (job_count_register == 24'd0));
+  // A START is taken into a core-domain stage, with the job's count and tag,
+  // at the clk edge after its transfer, and is judged and queued at the next
+  // clk edge. In operation that is the axi_clk edge that loads its response.
+  // A transfer edge is an edge that axil_phase marks, so the stage takes a
+  // START only in the cycle after an edge with the phase high before it. A
+  // START transferred at the last edges before an AXI reset clears the
+  // registers is therefore queued all the same, while a handshake that the
+  // open AXI clock gate adds at an unmarked edge is not taken.
+  logic        phase_before;
+  logic        start_take;
+  logic        start_stage;
+  logic [23:0] start_count;
+  logic [15:0] start_tag;
+
+  always_ff @(posedge clk) begin
+    phase_before <= axil_phase;
+    start_stage  <= start_take;
+  end
+
+  assign start_take = write_taken & phase_before & (write_index == INDEX_START) & w_strb_in[0] & w_data_in[0];
+
+  always_ff @(posedge clk) begin
+    if (start_take) begin
+      start_count <= job_count_register;
+      start_tag   <= job_tag_register;
+    end
+  end
+
+  assign start_request = start_stage;
+  assign start_refused = start_request & (queue_full | core_port_reset | (start_count == 24'd0));
   assign start_accept  = start_request & ~start_refused;
   assign write_error   = ~write_mapped | write_read_only | start_refused;
 
@@ -362,8 +390,8 @@ module mrp_regs (
   // Job queue
   // ==========================================================================
 
-  // The push lands on the core edge that is the AXI edge executing the
-  // START write, the same edge that loads its OKAY response.
+  // The push lands on the second clk edge after the START's transfer, which
+  // in operation is the axi_clk edge that loads its OKAY response.
   logic        queue_push;
   logic        queue_pop;
   logic        head_valid;
@@ -371,7 +399,7 @@ module mrp_regs (
   logic [23:0] tail_count;
   logic [15:0] tail_tag;
 
-  assign queue_push    = start_accept & axil_phase & ~axil_port_reset;
+  assign queue_push    = start_accept;
   assign queue_pop     = head_valid & job_ready;
   assign queue_full    = tail_valid;
   assign queue_entries = {tail_valid, head_valid & ~tail_valid};
@@ -388,8 +416,8 @@ module mrp_regs (
 
   always_ff @(posedge clk) begin
     if (queue_push & (~head_valid | queue_pop)) begin
-      job_count <= job_count_register;
-      job_tag   <= job_tag_register;
+      job_count <= start_count;
+      job_tag   <= start_tag;
     end else if (queue_pop) begin
       job_count <= tail_count;
       job_tag   <= tail_tag;
@@ -398,8 +426,8 @@ module mrp_regs (
 
   always_ff @(posedge clk) begin
     if (queue_push & head_valid & ~queue_pop) begin
-      tail_count <= job_count_register;
-      tail_tag   <= job_tag_register;
+      tail_count <= start_count;
+      tail_tag   <= start_tag;
     end
   end
 

@@ -45,7 +45,9 @@
       "+test=random +seed=1",
       "+test=axil",
       "+test=reset_core",
-      "+test=reset_axil"
+      "+test=reset_axil",
+      "+test=status_busy",
+      "+test=reset_axil_start"
     ]
   },
   "spec": "doc/specification.rst",

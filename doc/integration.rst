@@ -245,22 +245,28 @@ What the ports show during and after each reset is listed below.
 Ports                              Reset  Behaviour
 =================================  =====  ==========================================================
 ``in_ready``                       Core   Low from edge 3 after the input falls. Rises only for a
-                                          job started after the reset, at edge 5 after the input
-                                          rises at the earliest.
+                                          job started after the reset, after the 4th ``clk`` edge
+                                          after the START's accepting edge, so the first beat can
+                                          transfer at edge 7 after the input rises at the earliest.
 ``out_valid``, ``desc_valid``      Core   Low from edge 3 after the input falls. A run cut short
                                           ends without ``out_last``, and no completion descriptor
                                           is sent for an aborted or queued job.
 ``out_ready``, ``desc_ready``      Core   Ignored while the core is in reset.
-AXI4-Lite ready and valid outputs  AXI    Cleared at the first ``axi_clk`` edge after edge 2 (edge
-                                          3 or 4). A transfer in flight gets no response. AW, W
-                                          and AR are accepted from edge 7 after the input rises at
-                                          the earliest.
-START (AXI4-Lite)                  Core   Completes with SLVERR from edge 3 after ``rst_core_n``
-                                          falls to edge 3 after it rises, with STATUS bit 8 at 1.
-                                          The register interface stays up.
-``axil_phase``                     AXI    Low from edge 4 after the input falls, and ``axi_clk``
-                                          pulses on every ``clk`` edge. Rises after edge 4 after the
-                                          input rises. Runs on through a core reset.
+AXI4-Lite ready and valid outputs  AXI    Cleared at edge 3 after the input falls, in either phase.
+                                          The last transfer completes at the last edge up to edge 3
+                                          that ``axil_phase`` marks, and the AXI4-Lite logic is
+                                          cleared at edge 4. A transfer in flight gets no response,
+                                          but a START that has transferred is queued and runs. AW,
+                                          W and AR are accepted from edge 9 after the input rises
+                                          at the earliest.
+START (AXI4-Lite)                  Core   Completes with SLVERR, with STATUS bit 8 at 1, when
+                                          accepted from edge 1 after ``rst_core_n`` falls up to edge
+                                          1 after it rises. The first START with OKAY can be
+                                          accepted at the first ``axi_clk`` edge at or after edge 2
+                                          after the rise. The register interface stays up.
+``axil_phase``                     AXI    Low from edge 3 after the input falls, and ``axi_clk``
+                                          pulses on every ``clk`` edge from edge 3. Rises after edge
+                                          4 after the input rises. Runs on through a core reset.
 =================================  =====  ==========================================================
 
 A core reset alone aborts the running job and clears the job queue, so the

@@ -8,9 +8,11 @@ Heilbronn-MRP Interface Specification
 Heilbronn-MRP has a 256-bit input link on the west edge, a 128-bit output link
 and a 64-bit descriptor link on the east edge, an AXI4-Lite register slave on
 the north edge, and clock, resets and scan on the south edge. Every port is
-registered. Each input is captured in a register before it reaches logic, and
-each output is driven straight from a register, except ``scan_out``, which the
-scan chains drive.
+registered. Each input is captured in a register before it reaches logic,
+except ``out_ready``, ``desc_ready``, ``axil_bready`` and ``axil_rready``,
+which enable the registers of the output that they acknowledge. Each output is
+driven straight from a register, except ``scan_out``, which the scan chains
+drive.
 
 The budget of a port is the external delay at its clock, and it applies in both
 directions. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
@@ -145,13 +147,16 @@ A job is sent as two passes, pass 1 and then pass 2, each ending with a beat
 that has ``in_last`` set. The passes of the jobs follow START order. Each beat
 carries zero, one or two centroids, as ``in_keep`` marks them. Any value of
 ``in_keep`` is legal, and 2'b00 is an empty beat. ``in_data`` is ignored in a
-slot whose ``in_keep`` bit is clear.
+slot whose ``in_keep`` bit is clear. Within a beat, slot 0 comes before slot 1.
 
-``in_ready`` is high only while the block is taking a pass of a job and has
-room. It is low when no job is queued, during the scale step between the two
-passes, and while pass 2 waits for the engine to become idle, which can take a
-whole job's levels. The rules for a pass with the wrong number of centroids are
-given in the block specification, section 5.
+``in_ready`` is high while the front end holds a job and its two-beat input
+buffer has room, and low while it holds none. Up to two beats can therefore be
+taken after the ``in_last`` beat of a pass, in the scale step, while pass 2
+waits for the engine to become idle, which can take a whole job's levels, and
+before the next job's START. They are kept in order for the next pass in START
+order, so the upstream may offer a job's beats before its START. The rules for
+a pass with the wrong number of centroids are given in the block
+specification, section 5.
 
 2.3 Output link
 ---------------
@@ -266,12 +271,18 @@ Bits   Field
 =====  ========================================================================
 [0]    Front end busy: the front end holds a job in pass 1, the scale step or
        pass 2.
-[1]    Engine busy: a chunk, bin, run entry, record or descriptor of an
-       accepted job has not yet transferred.
+[1]    Engine busy: a chunk of a job has entered the engine, and a run entry,
+       record or descriptor of it has not yet transferred.
 [2]    Job queue full: two jobs wait for the front end.
 [4:3]  Jobs waiting in the job queue, 0 to 2.
 [8]    Core in reset (the block specification, section 11.3).
 =====  ========================================================================
+
+A read accepted at a later edge than a START sees that job in bits 0 and 4:3.
+With no later job, a read accepted 12 ``clk`` cycles or more after the last
+beat of a job's pass 2 has transferred reads bit 0 as 0, and one accepted 4
+``clk`` cycles or more after its completion descriptor has transferred reads
+bit 1 as 0.
 
 The fields of ERROR and LAST_TAG are listed below. A bit of ERROR is cleared by
 writing 1 to it with its byte strobe set.
@@ -289,8 +300,8 @@ LAST_TAG  [31:30]  Its bits 45 and 44, pass 2 and pass 1 count error
 ========  =======  ============================================================
 
 DONE_COUNT, LAST_TAG and ERROR bits 0 and 1 change together when a completion
-descriptor transfers. A read accepted a fixed number of ``clk`` cycles after
-that transfer returns the new values (to be confirmed by the bench).
+descriptor transfers. A read accepted at any later edge returns the new
+values.
 
 5 AXI4-Lite behaviour
 =====================
@@ -313,12 +324,13 @@ independent.
 * The delay from valid to ready is not fixed, and a testbench must not rely on
   it.
 
-A write takes effect at the ``axi_clk`` edge at which AW and W transfer. A read
-returns the register's value just before the edge at which AR transfers, so
-when a read and a write to one register transfer on the same edge, the read
-returns the old value. A START enters the job queue at the ``clk`` edge that is
-the ``axi_clk`` edge of its transfer, so OKAY on a START always means that the
-job is queued.
+A write to JOB_COUNT, JOB_TAG or ERROR takes effect at the ``axi_clk`` edge at
+which AW and W transfer. A read returns the register's value just before the
+edge at which AR transfers, so when a read and a write to one register transfer
+on the same edge, the read returns the old value. A START is judged, and enters the job queue, at the
+second ``clk`` edge after its transfer. Outside an AXI4-Lite reset that is the
+``axi_clk`` edge that loads its write response, so OKAY on a START always means
+that the job is queued.
 
 5.2 Responses
 -------------
@@ -401,9 +413,9 @@ below. Where the order is free, a testbench must accept every order.
 | START while a job runs       | Queued. Up to two jobs wait, and a third     |
 |                              | START completes with SLVERR.                 |
 +------------------------------+----------------------------------------------+
-| START at the edge at which   | Refused with SLVERR. Fullness is judged      |
-| the front end takes a job    | before the edge.                             |
-| from a full queue            |                                              |
+| START judged at the edge at  | Refused with SLVERR. Fullness is judged      |
+| which the front end takes a  | before the edge, which is the second ``clk`` |
+| job from a full queue        | edge after the START's transfer.             |
 +------------------------------+----------------------------------------------+
 | START while the core is in   | SLVERR, and no job is queued.                |
 | reset                        |                                              |

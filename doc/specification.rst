@@ -281,7 +281,9 @@ outcome of each error is listed below.
 +-----------------------+-----------------------------------------------------+
 | Pass 2 holds more     | Pass 2 error. The chunk that holds the count-th     |
 | centroids than the    | centroid is discarded, together with every later    |
-| count                 | centroid of the pass.                               |
+| count                 | centroid of the pass. The completion descriptor can |
+|                       | be sent before the pass's ``in_last`` beat is       |
+|                       | taken.                                              |
 +-----------------------+-----------------------------------------------------+
 
 A discarded chunk sends none of its records. Chunks already sent stay sent. The
@@ -568,7 +570,8 @@ every register sees the reset.
 In this section edge n is the n-th rising edge of ``clk`` after the reset input
 changes, where edge 1 samples the new value. A first stage that resolves late
 moves every figure one edge later. A testbench changes the reset inputs away
-from the clock edge.
+from the clock edge. Every reset pulse lasts at least 5 ``clk`` cycles, in
+operation as at power-on.
 
 11.2 Assertion
 --------------
@@ -579,20 +582,24 @@ The events after a reset input falls are listed below.
 Edge  Event
 ====  =========================================================================
 1     Stage 1 samples the input.
-2     The port reset is asserted after this edge.
-3     Core handshake outputs are cleared, and the reset is asserted after this
-      edge. This is the last edge at which a core link transfer can complete.
-4     Every control register of the core is cleared. For the AXI domain the
-      divider toggle is cleared, ``axil_phase`` goes low and ``axi_clk`` pulses
-      on every ``clk`` edge from here on.
+2     The port reset is asserted, and every clock gate of the domain opens,
+      after this edge.
+3     The handshake outputs of the domain are cleared, and the reset is
+      asserted after this edge. This is the last edge at which a core link
+      transfer can complete. In the AXI domain ``axi_clk`` pulses at this edge
+      in either phase, because its gate is open, and on every later ``clk``
+      edge. The divider toggle is cleared and ``axil_phase`` goes low.
+4     Every other control register of the domain is cleared, which in the AXI
+      domain is the AXI4-Lite logic.
 ====  =========================================================================
 
-The AXI4-Lite handshake registers run on ``axi_clk``. They are cleared at the
-first ``axi_clk`` edge after edge 2, which is edge 3 or edge 4 depending on the
-phase, and that is the last edge at which an AXI4-Lite transfer can complete.
-The AXI4-Lite logic must be cleared at a later ``axi_clk`` edge than its
-handshake registers, so that no transfer completes at the edge that clears the
-logic behind it (edges to be confirmed by the bench).
+An AXI4-Lite transfer completes only at an edge that ``axil_phase`` marks, so
+the last one completes at the last such edge up to edge 3. The AXI4-Lite logic is cleared at edge 4, a later
+edge than its handshake outputs, so that no transfer completes at the edge that
+clears the logic behind it. Where ``axil_phase`` does not mark edge 3, the open
+clock gate can still let a valid meet its ready there. That handshake is not a
+transfer and has no effect, and the master's request stays pending and
+completes after the reset.
 
 11.3 Release
 ------------
@@ -616,24 +623,25 @@ The first edge at which each port can accept a transfer is given below.
 ==================  =========  ================================================
 Port                Reset      First accepting edge after the reset input rises
 ==================  =========  ================================================
-Input link          Core       Edge 5 at the earliest. ``in_ready`` rises only
-                               for a job, a fixed number of cycles after the
-                               START's accepting edge (to be confirmed by the
-                               bench).
+Input link          Core       Edge 7 at the earliest. ``in_ready`` rises after
+                               the 4th ``clk`` edge after the START's accepting
+                               edge when the front end is idle, so the first
+                               beat can transfer at the 5th.
 Output, descriptor  Core       No fixed edge. They offer only output of a job
                                started after the reset.
-START               Core       The first ``axi_clk`` edge at or after edge 4.
-AW, W, AR           AXI, both  Edge 7 at the earliest (exact edge to be
-                               confirmed by the bench).
+START               Core       The first ``axi_clk`` edge at or after edge 2.
+AW, W, AR           AXI, both  Edge 9 at the earliest.
 ==================  =========  ================================================
 
-The register interface sees the core in reset at every edge from edge 3 after
-its reset input falls up to edge 3 after it rises, which are the edges that
-sample the core's port reset high. A START accepted at an ``axi_clk`` edge in
-that window completes with SLVERR, and STATUS bit 8 reads 1. A START accepted
-at edge 1 or 2 after the input falls is queued and then cleared with the queue.
-When both resets are released together, the first START with OKAY can therefore
-be accepted at the first AXI4-Lite accepting edge.
+A START is judged, and STATUS is sampled, one ``axi_clk`` cycle after the
+accepting edge, at an edge that samples the core's port reset. A START is
+therefore refused with SLVERR, and STATUS bit 8 reads 1, for requests accepted
+from edge 1 after ``rst_core_n`` falls up to edge 1 after it rises. A START
+accepted at edge 1 or 2 after the fall gets SLVERR rather than being queued and
+cleared, and the first START with OKAY can be accepted at the first
+``axi_clk`` edge at or after edge 2 after the rise. When both resets are
+released together, the first START with OKAY can therefore be accepted at the
+first AXI4-Lite accepting edge.
 
 11.4 One domain alone
 ---------------------
@@ -650,10 +658,14 @@ and LAST_TAG keep their values.
 An AXI reset alone clears the AXI4-Lite registers and any AXI4-Lite transfer in
 flight, which then gets no response. The core is not affected. The running job
 continues on the descriptor that it took at its start, queued jobs stay queued,
-and the links keep running. A completion or count error that occurs while the
-AXI domain is in reset is not recorded in DONE_COUNT, LAST_TAG or ERROR. The
-divider's toggle is reset by the AXI reset alone, so ``axi_clk`` keeps running
-through a core reset.
+and the links keep running. A START whose AW and W transfer at an edge up to
+the last transfer edge of section 11.2 is queued and runs, and only its write
+response is lost. A completion or count error that occurs while the AXI domain
+is in reset is not recorded in DONE_COUNT, LAST_TAG or ERROR. This holds for a
+completion descriptor that transfers up to edge 2 after ``rst_axil_n`` rises.
+One that transfers at edge 3 or later is recorded. The divider's toggle is
+reset by the AXI reset alone, so ``axi_clk`` keeps running through a core
+reset.
 
 11.5 Both together and power-on order
 -------------------------------------

@@ -327,10 +327,10 @@ independent.
 A write to JOB_COUNT, JOB_TAG or ERROR takes effect at the ``axi_clk`` edge at
 which AW and W transfer. A read returns the register's value just before the
 edge at which AR transfers, so when a read and a write to one register transfer
-on the same edge, the read returns the old value. A START is judged, and enters the job queue, at the
-second ``clk`` edge after its transfer. Outside an AXI4-Lite reset that is the
-``axi_clk`` edge that loads its write response, so OKAY on a START always means
-that the job is queued.
+on the same edge, the read returns the old value. A START is judged, and enters
+the job queue, at the second ``clk`` edge after its transfer. Outside an
+AXI4-Lite reset that is the ``axi_clk`` edge that loads its write response, so
+OKAY on a START always means that the job is queued.
 
 5.2 Responses
 -------------

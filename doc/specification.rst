@@ -594,12 +594,13 @@ Edge  Event
 ====  =========================================================================
 
 An AXI4-Lite transfer completes only at an edge that ``axil_phase`` marks, so
-the last one completes at the last such edge up to edge 3. The AXI4-Lite logic is cleared at edge 4, a later
-edge than its handshake outputs, so that no transfer completes at the edge that
-clears the logic behind it. Where ``axil_phase`` does not mark edge 3, the open
-clock gate can still let a valid meet its ready there. That handshake is not a
-transfer and has no effect, and the master's request stays pending and
-completes after the reset.
+the last one completes at the last such edge up to edge 3. The AXI4-Lite logic
+is cleared at edge 4, a later edge than its handshake outputs, so that no
+transfer completes at the edge that clears the logic behind it. Where
+``axil_phase`` does not mark edge 3, the open clock gate can still let a valid
+meet its ready there. That handshake is not a transfer and has no effect. The
+master's request stays pending and completes after the reset, where a START is
+judged on the cleared JOB_COUNT unless it is written again.
 
 11.3 Release
 ------------

@@ -43,11 +43,9 @@
       "+test=spill",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=axil",
+      "+test=axil,status_busy",
       "+test=reset_core",
-      "+test=reset_axil",
-      "+test=status_busy",
-      "+test=reset_axil_start"
+      "+test=reset_axil,reset_axil_start"
     ]
   },
   "spec": "doc/specification.rst",

@@ -603,6 +603,16 @@ def case_random():
     return case
 
 
+def case_registers():
+    # tags as the register tests program them
+    case = CaseBuilder(10)
+    case.tag = 0x0001
+    case.add_rows(case.uniform(40))
+    case.tag = 0x7700
+    case.add_rows(case.uniform(4))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -613,6 +623,7 @@ CASES = {
     "spill": case_spill,
     "errors": case_errors,
     "random": case_random,
+    "registers": case_registers,
 }
 
 

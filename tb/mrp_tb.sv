@@ -24,6 +24,10 @@ module mrp_tb;
   localparam longint AXIL_RELEASE_EDGE  = 5;
   localparam longint AXIL_FIRST_EDGE    = 7;
 
+  // Register interface timing, in rising clk edges after the named transfer
+  localparam longint START_READY_EDGE   = 4;
+  localparam longint STATUS_IDLE_EDGE   = 4;
+
   localparam logic [7:0] ADDR_ID         = 8'h00;
   localparam logic [7:0] ADDR_JOB_COUNT  = 8'h04;
   localparam logic [7:0] ADDR_JOB_TAG    = 8'h08;
@@ -527,6 +531,8 @@ module mrp_tb;
   longint      last_activity      = 0;
   longint      out_transfers      = 0;
   longint      desc_transfers     = 0;
+  int          out_hold_records   = -1;
+  longint      desc_open_cycle    = 0;
 
   function automatic logic pick_ready(input int mode, input int percent, inout logic [31:0] state);
     int duty;
@@ -552,6 +558,10 @@ module mrp_tb;
   always @(negedge clk) begin
     out_ready  = pick_ready(out_ready_mode, out_ready_percent, random_out);
     desc_ready = pick_ready(desc_ready_mode, desc_ready_percent, random_desc);
+
+    // Links held by the STATUS tests
+    if (out_hold_records >= 0 && records_seen >= out_hold_records) out_ready = 1'b0;
+    if (cycle < desc_open_cycle) desc_ready = 1'b0;
 
     // A core reset may withdraw an offer
     if (rst_core_n !== 1'b1 || cycle <= core_quiet_until) begin
@@ -1745,9 +1755,370 @@ module mrp_tb;
   endtask
 
   // ==========================================================================
+  // STATUS and START tests
+  // ==========================================================================
+  longint in_ready_rise     = -1;
+  logic   in_ready_previous = 1'b0;
+  int     case_beats        = 0;
+  int     expect_stop       = 0;
+  longint start_latency     = 6;
+
+  always @(negedge clk) begin
+    if (in_ready === 1'b1 && in_ready_previous !== 1'b1 && in_ready_rise < 0) in_ready_rise = cycle;
+    in_ready_previous = in_ready;
+  end
+
+  // First expect line of job number job, counted from 0
+  function automatic int job_first_line(input int job);
+    int seen;
+    seen = 0;
+    if (job == 0) return 0;
+    for (int i = 0; i < expect_total; i++)
+      if (expect_memory[i][71:68] == ITEM_DESC && expect_memory[i][63:62] == DESC_COMPLETION) begin
+        seen++;
+        if (seen == job) return i + 1;
+      end
+    return expect_total;
+  endfunction
+
+  // Offers the beats of one job of the loaded case and expects its output
+  task automatic replay_job(input int job);
+    stream_run    = 1'b0;
+    beat_total    = case_beats;
+    beat_index    = job_first_beat(job);
+    beat_total    = job_first_beat(job + 1);
+    checker_restart();
+    expect_index  = job_first_line(job);
+    expect_stop   = job_first_line(job + 1);
+    fill_restart();
+    last_activity = cycle;
+    stream_run    = 1'b1;
+  endtask
+
+  task automatic wait_job_done(input string name, input int limit);
+    int waited;
+    waited = 0;
+    while (!(expect_index >= expect_stop && !group_open && beat_index >= beat_total) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: job not done after %0d cycles (beat %0d of %0d, expect line %0d)",
+                     name, limit, beat_index, beat_total, expect_index));
+  endtask
+
+  task automatic wait_descriptor_offer(input string name);
+    int waited;
+    waited = 0;
+    while (!(desc_valid === 1'b1 && next_kind() == ITEM_DESC) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 4000) fail($sformatf("%s: no completion descriptor offered", name));
+  endtask
+
+  task automatic read_status_busy(input string when, input int count);
+    logic [31:0] data;
+    logic [1:0]  response;
+    for (int i = 0; i < count; i++) begin
+      axi_read(ADDR_STATUS, data, response);
+      if (response !== RESP_OKAY || data[1] !== 1'b1)
+        fail($sformatf("STATUS %h (response %b) %s, expected bit 1 set", data, response, when));
+    end
+  endtask
+
+  task automatic test_status_busy();
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      offer;
+    longint      accept;
+    longint      transfer;
+    longint      busy_last;
+    longint      idle_first;
+    load_case("registers");
+    case_beats     = beat_total;
+    traffic_active = 1'b1;
+
+    // Output held after 27 of the 40 records
+    write_expect(ADDR_JOB_COUNT, {8'h0, job_memory[0][39:16]}, 4'hF, RESP_OKAY);
+    write_expect(ADDR_JOB_TAG, {16'h0, job_memory[0][15:0]}, 4'hF, RESP_OKAY);
+    out_hold_records = 27;
+    replay_job(0);
+    write_expect(ADDR_START, 32'h1, 4'hF, RESP_OKAY);
+    while (records_seen < 27) @(negedge clk);
+    repeat (200) @(negedge clk);
+    if (out_valid !== 1'b1 || records_seen >= 40)
+      fail($sformatf("out_ link not waiting with records left (%0d of 40 sent)", records_seen));
+    read_status_busy("with records waiting on the out_ link", 8);
+
+    // Completion descriptor held
+    desc_open_cycle  = 64'h7FFF_FFFF_FFFF_FFFF;
+    out_hold_records = -1;
+    wait_descriptor_offer("job of 40");
+    repeat (50) @(negedge clk);
+    read_status_busy("with the completion descriptor waiting", 8);
+
+    // Idle once the descriptor has left
+    @(negedge clk);
+    desc_open_cycle = cycle + 1;
+    while (completions_seen == 0) @(negedge clk);
+    transfer = completion_cycle[0];
+    timed_access(1'b0, ADDR_STATUS, 32'h0, transfer + STATUS_IDLE_EDGE - 1, 0, data, response, accept);
+    if (response !== RESP_OKAY || (data & 32'h0000_011F) !== 32'h0)
+      fail($sformatf("STATUS %h (response %b) accepted %0d edges after the completion descriptor, expected 0",
+                     data, response, accept - transfer));
+    wait_job_done("job of 40", 2000);
+
+    // STATUS reads around the transfer of the completion descriptor
+    // The release of desc_ready is stepped against a read offered at a fixed
+    // point, and each read is judged by its measured distance from the
+    // transfer.
+    busy_last  = -100;
+    idle_first = 100;
+    write_expect(ADDR_JOB_COUNT, {8'h0, job_memory[1][39:16]}, 4'hF, RESP_OKAY);
+    write_expect(ADDR_JOB_TAG, {16'h0, job_memory[1][15:0]}, 4'hF, RESP_OKAY);
+    for (int step = 0; step < 9; step++) begin
+      desc_open_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      replay_job(1);
+      write_expect(ADDR_START, 32'h1, 4'hF, RESP_OKAY);
+      wait_descriptor_offer("job of 4");
+      @(negedge clk);
+      while (axi_edge_seen !== 1'b1) @(negedge clk);
+      offer           = cycle;
+      desc_open_cycle = offer + 1 + step;
+      timed_access(1'b0, ADDR_STATUS, 32'h0, offer + 2, 0, data, response, accept);
+      while (completions_seen == 0) @(negedge clk);
+      transfer = completion_cycle[0];
+      if (response !== RESP_OKAY)
+        fail($sformatf("STATUS read: response %b", response));
+      if (data[1]) begin
+        if (accept - transfer > busy_last) busy_last = accept - transfer;
+      end else begin
+        if (accept - transfer < idle_first) idle_first = accept - transfer;
+      end
+      if (accept <= transfer && data[1] !== 1'b1)
+        fail($sformatf("STATUS %h accepted at edge %0d relative to the completion descriptor, expected bit 1 set",
+                       data, accept - transfer));
+      if (accept - transfer >= STATUS_IDLE_EDGE && data[1] !== 1'b0)
+        fail($sformatf("STATUS %h accepted at edge %0d relative to the completion descriptor, expected bit 1 clear",
+                       data, accept - transfer));
+      wait_job_done("job of 4", 2000);
+    end
+    if (busy_last >= idle_first)
+      fail($sformatf("STATUS bit 1 set at %0d edges after the completion descriptor, clear at %0d",
+                     busy_last, idle_first));
+    $display("STATUS bit 1 after the completion descriptor: set up to edge %0d, clear from edge %0d",
+             busy_last, idle_first);
+
+    desc_open_cycle = 0;
+    repeat (20) @(negedge clk);
+    traffic_active = 1'b0;
+    read_expect(ADDR_STATUS, 32'h0000_011F, 32'h0, RESP_OKAY);
+  endtask
+
+  // START offered so that its AW/W handshake at the register interface lands
+  // on edge handshake_edge of an AXI reset, or with no reset when that is 0.
+  // With hazard set, the handshake is on an edge 3 that axil_phase does not
+  // mark, so only the open clock gate sees it and the master keeps offering.
+  // The reset input falls where the handshake delay measured with no reset
+  // puts it, and the caller checks the accepting edge afterwards.
+  task automatic start_near_axil_reset(input int handshake_edge, input bit hazard,
+                                       output longint accept_edge, output longint fall_cycle,
+                                       output int responses, output logic [1:0] response,
+                                       output bit ready_at_edge2);
+    longint offer;
+    bit     fallen;
+    bit     risen;
+    bit     taken;
+    bit     done;
+    axi_acquire();
+    @(negedge clk);
+    while (axi_edge_seen !== 1'b1) @(negedge clk);
+    offer          = cycle;
+    fall_cycle     = offer + start_latency - handshake_edge - (hazard ? 1 : 0);
+    fallen         = handshake_edge == 0;
+    risen          = fallen;
+    taken          = 1'b0;
+    done           = 1'b0;
+    accept_edge    = -1;
+    responses      = 0;
+    response       = 2'b11;
+    ready_at_edge2 = 1'b0;
+    in_ready_rise  = -1;
+    axil_awaddr    = ADDR_START;
+    axil_wdata     = 32'h1;
+    axil_wstrb     = 4'hF;
+    axil_awvalid   = 1'b1;
+    axil_wvalid    = 1'b1;
+    axil_bready    = 1'b1;
+
+    for (int steps = 0; steps < 300 && !done; steps++) begin
+      if (!fallen && cycle == fall_cycle - 1) begin
+        assert_resets(1'b0, 1'b1);
+        fallen = 1'b1;
+      end else if (fallen && !risen && cycle == fall_cycle + 7) begin
+        release_resets(1'b0, 1'b1);
+        risen = 1'b1;
+      end else begin
+        @(negedge clk);
+      end
+      if (taken) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid  = 1'b0;
+      end
+      if (handshake_edge != 0 && cycle == fall_cycle + 2) ready_at_edge2 = axil_awready === 1'b1;
+      if (axil_phase === 1'b1) begin
+        if (axil_bvalid === 1'b1) begin
+          responses++;
+          response = axil_bresp;
+        end
+        if (!taken && axil_awvalid && axil_awready === 1'b1 && axil_wready === 1'b1) begin
+          taken       = 1'b1;
+          accept_edge = cycle + 1;
+        end
+      end
+      done = risen && taken && responses != 0 && cycle > accept_edge + 20;
+      if (handshake_edge != 0 && !hazard)
+        done = risen && cycle > fall_cycle + 8 + AXIL_FIRST_EDGE + 20;
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    axil_bready  = 1'b0;
+    axi_busy     = 1'b0;
+    if (handshake_edge == 0 && taken) start_latency = accept_edge - offer;
+    if (handshake_edge != 0) resume_phase_check();
+  endtask
+
+  task automatic test_reset_axil_start();
+    int          handshake_edge;
+    bit          hazard;
+    string       name;
+    longint      accept_edge;
+    longint      fall_cycle;
+    longint      normal_latency;
+    longint      reset_edge;
+    int          responses;
+    logic [1:0]  response;
+    bit          ready_at_edge2;
+    logic [31:0] done_before;
+    logic [31:0] done_expected;
+    load_case("registers");
+    case_beats     = beat_total;
+    normal_latency = -1;
+    traffic_active = 1'b1;
+
+    // Sub-case 0 has no reset and gives the handshake timing for the others
+    for (int subcase = 0; subcase < 5; subcase++) begin
+      handshake_edge = subcase < 4 ? subcase : 3;
+      hazard         = subcase == 4;
+      if (handshake_edge == 0)
+        name = "START with no reset";
+      else if (hazard)
+        name = "START on unmarked edge 3 of an AXI reset";
+      else
+        name = $sformatf("START on edge %0d of an AXI reset", handshake_edge);
+
+      write_expect(ADDR_JOB_COUNT, {8'h0, job_memory[1][39:16]}, 4'hF, RESP_OKAY);
+      write_expect(ADDR_JOB_TAG, {16'h0, job_memory[1][15:0]}, 4'hF, RESP_OKAY);
+      read_expect(ADDR_STATUS, 32'h0000_011F, 32'h0, RESP_OKAY);
+      axi_read(ADDR_DONE_COUNT, done_before, response);
+      replay_job(1);
+      start_near_axil_reset(handshake_edge, hazard, accept_edge, fall_cycle, responses, response,
+                            ready_at_edge2);
+      reset_edge = accept_edge - fall_cycle;
+
+      // Handshake placement and response
+      if (accept_edge < 0) fail($sformatf("%s: never accepted", name));
+      if (handshake_edge == 0) begin
+        if (responses != 1 || response !== RESP_OKAY)
+          fail($sformatf("%s: %0d write responses, last %b, expected one OKAY", name, responses, response));
+      end else if (!hazard) begin
+        if (reset_edge != handshake_edge)
+          fail($sformatf("%s: accepted at edge %0d of the reset", name, reset_edge));
+        if (responses != 0)
+          fail($sformatf("%s: %0d write responses after the reset cleared the interface", name, responses));
+      end
+
+      // The held START meets the JOB_COUNT that the reset cleared, so it is
+      // refused. A job queued from the unmarked edge would take the beats of
+      // the START that follows, and that START's job would never end.
+      if (hazard) begin
+        if (!ready_at_edge2 || accept_edge <= axil_change_cycle)
+          fail($sformatf("%s: awready at edge 2 %b, accepted at edge %0d of the reset, expected after the release",
+                         name, ready_at_edge2, reset_edge));
+        if (responses != 1 || response !== RESP_SLVERR)
+          fail($sformatf("%s: %0d write responses, last %b, expected one SLVERR", name, responses, response));
+        repeat (30) @(negedge clk);
+        if (in_ready_rise >= 0)
+          fail($sformatf("%s: in_ready rose %0d edges after the unmarked edge", name, in_ready_rise - fall_cycle - 3));
+        read_expect(ADDR_JOB_COUNT, 32'hFFFF_FFFF, 32'h0, RESP_OKAY);
+        read_expect(ADDR_ERROR, 32'hFFFF_FFFF, 32'h4, RESP_OKAY);
+        write_expect(ADDR_ERROR, 32'h4, 4'hF, RESP_OKAY);
+        write_expect(ADDR_JOB_COUNT, {8'h0, job_memory[1][39:16]}, 4'hF, RESP_OKAY);
+        write_expect(ADDR_JOB_TAG, {16'h0, job_memory[1][15:0]}, 4'hF, RESP_OKAY);
+        start_near_axil_reset(0, 1'b0, accept_edge, fall_cycle, responses, response, ready_at_edge2);
+        if (responses != 1 || response !== RESP_OKAY)
+          fail($sformatf("%s: START after the reset: %0d write responses, last %b, expected one OKAY",
+                         name, responses, response));
+      end
+
+      // The job runs once, with the latency of a START outside a reset
+      while (in_ready_rise < 0 && cycle < accept_edge + 200) @(negedge clk);
+      if (in_ready_rise < 0) begin
+        fail($sformatf("%s: in_ready did not rise within 200 cycles of the accepting edge", name));
+        stream_run = 1'b0;
+        repeat (20) @(negedge clk);
+        continue;
+      end
+      if (handshake_edge == 0) normal_latency = in_ready_rise - accept_edge;
+      if (handshake_edge == 0 || hazard)
+        $display("%s: in_ready high %0d clk edges after the accepting edge", name, in_ready_rise - accept_edge);
+      else
+        $display("%s: accepted at edge %0d of the reset, in_ready high %0d clk edges after it", name,
+                 reset_edge, in_ready_rise - accept_edge);
+      if (in_ready_rise - accept_edge != START_READY_EDGE || in_ready_rise - accept_edge != normal_latency)
+        fail($sformatf("%s: in_ready high %0d edges after the accepting edge, expected %0d",
+                       name, in_ready_rise - accept_edge, START_READY_EDGE));
+      wait_job_done(name, 2000);
+      repeat (30) @(negedge clk);
+      if (in_ready !== 1'b0) fail($sformatf("%s: in_ready high after the job, so a second job was queued", name));
+      read_expect(ADDR_STATUS, 32'h0000_011F, 32'h0, RESP_OKAY);
+
+      // Registers count only a completion after the reset
+      done_expected = handshake_edge == 0 ? done_before + 1 : 32'd1;
+      read_expect(ADDR_DONE_COUNT, 32'hFFFF_FFFF, done_expected, RESP_OKAY);
+      read_expect(ADDR_LAST_TAG, 32'hFFFF_FFFF, {16'h0, job_memory[1][15:0]}, RESP_OKAY);
+      read_expect(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, RESP_OKAY);
+    end
+    traffic_active = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
+  task automatic run_test(input string name);
+    case (name)
+      "workload":         test_workload();
+      "idle":             test_idle();
+      "small":            test_named_case("small");
+      "edge":             test_named_case("edge");
+      "clustered":        test_named_case("clustered");
+      "degenerate":       test_named_case("degenerate");
+      "spill":            test_named_case("spill");
+      "errors":           test_named_case("errors");
+      "random":           test_random();
+      "axil":             test_axil();
+      "reset_core":       test_reset_core();
+      "reset_axil":       test_reset_axil();
+      "status_busy":      test_status_busy();
+      "reset_axil_start": test_reset_axil_start();
+      default:            fail({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin
+    string list;
+    int    first;
     parse_options();
     seed_random(seed);
     for (int i = 0; i < JOB_DEPTH; i++) begin
@@ -1760,21 +2131,17 @@ module mrp_tb;
     join_none
 
     power_on();
-    case (test_name)
-      "workload":   test_workload();
-      "idle":       test_idle();
-      "small":      test_named_case("small");
-      "edge":       test_named_case("edge");
-      "clustered":  test_named_case("clustered");
-      "degenerate": test_named_case("degenerate");
-      "spill":      test_named_case("spill");
-      "errors":     test_named_case("errors");
-      "random":     test_random();
-      "axil":       test_axil();
-      "reset_core": test_reset_core();
-      "reset_axil": test_reset_axil();
-      default:      fail({"unknown test ", test_name});
-    endcase
+
+    // Tests named in one run, separated by commas, follow each other without
+    // a reset between them, because the sign-off bench takes at most twelve
+    // runs.
+    list  = test_name;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        run_test(list.substr(first, i - 1));
+        first = i + 1;
+      end
     finish_run();
   end
 

@@ -61,3 +61,44 @@ which is survivor 106 of the earlier numbering (the stage-6 load of a
 quantizer channel forced every cycle). Synthesis of the changed RTL keeps
 ``divisor[22:1]``; ``divisor[0]`` and ``remainder[0]`` are removed as before
 and were never reported, since the item's reading removes them too.
+
+Change after freeze: register interface
+---------------------------------------
+
+Two faults of the register interface called for the change at ``51d0831``.
+The tests ``status_busy`` and ``reset_axil_start`` of the bench fail on the
+RTL before it and pass after it.
+
+* STATUS bit 1 was the scheduler's busy term alone. It fell when the last run
+  entry left the leaf queue, while records still waited in the sorter and the
+  output link, or the completion descriptor waited at the port. Bit 1 now
+  also takes the sorter's registered busy term, which covers the sorter, the
+  run entry on offer and the output link. On the bench it reads 1 up to the
+  descriptor's transfer edge and 0 from one edge after it.
+* A START was judged and queued one ``axi_clk`` cycle after its transfer, at
+  an edge that needed ``axil_phase`` high and the AXI port reset low. A START
+  transferred at edge 1, 2 or 3 of an AXI reset was therefore dropped without
+  an error. The START now enters a core stage, with the job's count and tag,
+  at the ``clk`` edge after a transfer edge that ``axil_phase`` marks, and is
+  judged and queued at the next ``clk`` edge. In operation that is the edge
+  used before, so the START-to-``in_ready`` latency (4 ``clk`` edges) and the
+  refusal window around a core reset are unchanged.
+
+The change adds 42 registers on the free-running clock (the phase of the last
+cycle, the stage flag and the job's count and tag). The bench runs the two
+tests within the runs of ``axil`` and ``reset_axil``, because sign-off takes
+at most twelve runs.
+
+=====================  ==========================  ==========================
+Item                   Before (RTL ``298d059``)    After (RTL ``51d0831``)
+=====================  ==========================  ==========================
+``bench``              13 of 15 items (2 runs      15 of 15 items
+                       fail: 19 and 3 errors)
+``coverage``           not run                     lines 99.297%,
+                                                   branches 98.555%
+``mutants``            not run                     27 of 30 caught, 18 of 20
+                                                   control mutants
+=====================  ==========================  ==========================
+
+The five survivors (3, 12, 27, 106 and 109) are those described in
+``mutant-survivors.rst``, and none is in the register interface.

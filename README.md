@@ -25,11 +25,22 @@ spread over the west and east edges by the written pin plan.
 The table gives each target of the block specification with the latest
 measured figure, the commit and run that produced it, and what is still open.
 The RTL was frozen at commit `0248209` and
-changed once after freeze, at `298d059`, to drop a constant and a dead
-register bit that the `rtl` check could not match (`runs/rtl-freeze.rst`).
-The outline is 255.0 um x 209.0 um (53,295 um2).
+changed twice after freeze (`runs/rtl-freeze.rst`): at `298d059`, to drop a
+constant and a dead register bit that the `rtl` check could not match, and
+at `51d0831`, to mend two faults of the register interface (STATUS bit 1
+fell while records or the completion descriptor still waited, and a START
+transferred at edge 1, 2 or 3 of an AXI reset was dropped). The bench tests
+`status_busy` and `reset_axil_start` fail before that change and pass after
+it. The outline is 255.0 um x 209.0 um (53,295 um2).
 
-**The block is signed off on the layout of run `route-11`.** That layout
+**The RTL of `51d0831` has no signed-off layout yet.** Run `route-12`, the
+stages of `make signoff` on the changed RTL, is under way, and the table
+below still gives the figures of run `route-11` on the RTL of `298d059`,
+apart from the bench and coverage rows. The worst hold path at SS of
+`signoff-11` starts at an SRAM output, and every SRAM path is timed on the
+macros' typical view only, so that figure is an estimate.
+
+**The RTL of `298d059` is signed off on the layout of run `route-11`.** That layout
 is one `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean
 checkout with an empty build folder on commit `0d8c1fa` (the flow of
 `901a9ce`; the commit after it changes only records), 5 h 24 min in one
@@ -88,9 +99,9 @@ These weaknesses are known and left:
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-11` (bench on RTL; gatesim passed on both netlists), RTL `298d059` | met |
+| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `make bench` on RTL `51d0831` (the same on `signoff-11`, RTL `298d059`; gatesim passed on both netlists there) | met |
 | Setup at SS with OCV, `func` | slack at least 0 | +25.7 ps at SS inside the block; +50.0 ps at SS on `axil_phase` | `signoff-11` on run `route-11`, commit `0d8c1fa` | met |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +1.1 ps at FF in both modes; +11.2 ps at SS; +21.5 ps at TT | `signoff-11` on run `route-11`, commit `0d8c1fa` | met (thin at FF) |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +1.1 ps at FF in both modes; +11.2 ps at SS (estimate: from an SRAM output, typical SRAM view); +21.5 ps at TT | `signoff-11` on run `route-11`, commit `0d8c1fa` | met (thin at FF) |
 | Slew | 320 ps data | no pin over at any corner, worst 272.3 ps at SS | `signoff-11` on run `route-11` | met |
 | Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 38.9 ps clock slew at TT; port skew 21.0 ps on `clk` at SS | `signoff-11` on run `route-11` | met |
 | RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-11` on run `route-11` | met |
@@ -101,7 +112,7 @@ These weaknesses are known and left:
 | Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency` in `make signoff` of run `route-11`, RTL `298d059` | met |
 | Write latency, farthest bank | at most 4 cycles | at most 4 cycles on every bank | `make latency` in `make signoff` of run `route-11`, RTL `298d059` | met |
 | Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate` in `make signoff` of run `route-11`, RTL `298d059` | met |
-| Coverage | 90% of lines and branches | 99.294% of lines, 98.551% of branches | `signoff-11`, RTL `298d059` | met |
+| Coverage | 90% of lines and branches | 99.297% of lines, 98.555% of branches | `signoff run --only coverage` on RTL `51d0831` (99.294% and 98.551% on `signoff-11`, RTL `298d059`) | met |
 | Utilization at placement | 52% | 52.12% with scan and taps (target 52% +- 2) | `signoff-11` on run `place-11` | met |
 | Aspect ratio | at most 1.3 | 1.220 (255 um x 209 um die), frozen | `signoff-11` on run `route-11` | met |
 | Cells | planned 50,000 | 95,014 after synthesis, 134,617 standard cells in the routed layout (88,286 with buffers aside) | `signoff-11` on run `route-11` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |

@@ -19,10 +19,16 @@ module mrp_tb;
 
   // Reset timing, in rising clk edges after a reset input changes
   localparam longint LAST_TRANSFER_EDGE = 3;
-  localparam longint PHASE_LOW_EDGE     = 4;
+  localparam longint PHASE_LOW_EDGE     = 3;
+  localparam longint LOGIC_CLEAR_EDGE   = 4;
   localparam longint CORE_RELEASE_EDGE  = 4;
+  localparam longint PHASE_HIGH_EDGE    = 4;
   localparam longint AXIL_RELEASE_EDGE  = 5;
-  localparam longint AXIL_FIRST_EDGE    = 7;
+  localparam longint AXIL_FIRST_EDGE    = 9;
+  localparam longint REFUSED_LAST_EDGE  = 1;
+  localparam longint START_OKAY_EDGE    = 2;
+  localparam longint FIRST_BEAT_EDGE    = 7;
+  localparam longint RECORD_FIRST_EDGE  = 3;
 
   // Register interface timing, in rising clk edges after the named transfer
   localparam longint START_READY_EDGE   = 4;
@@ -701,6 +707,7 @@ module mrp_tb;
   longint axil_quiet_until = -1;
   longint phase_low_from   = 64'h7FFF_FFFF_FFFF_FFFF;
   longint phase_low_until  = -1;
+  longint phase_high_cycle = -1;
   longint exclusion_from   = 64'h7FFF_FFFF_FFFF_FFFF;
   bit     unknown_check    = 1'b0;
   bit     phase_check      = 1'b0;
@@ -717,7 +724,9 @@ module mrp_tb;
                        axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid));
     end
     if (cycle >= phase_low_from && cycle <= phase_low_until && axil_phase !== 1'b0)
-      fail("axil_phase is not low during an AXI reset");
+      fail($sformatf("axil_phase is not low at edge %0d of an AXI reset", cycle - axil_change_cycle));
+    if (cycle == phase_high_cycle && axil_phase !== 1'b1)
+      fail($sformatf("axil_phase is not high after edge %0d of the AXI reset release", PHASE_HIGH_EDGE));
     if (cycle >= exclusion_from && out_valid === 1'b1 && desc_valid === 1'b1)
       fail("out_valid and desc_valid high in the same cycle");
 
@@ -957,43 +966,49 @@ module mrp_tb;
   longint core_change_cycle = 0;
   longint axil_change_cycle = 0;
 
+  task automatic set_core_reset(input logic level);
+    rst_core_n        = level;
+    core_change_cycle = cycle;
+    if (level) begin
+      core_quiet_until = cycle + CORE_RELEASE_EDGE - 1;
+    end else begin
+      core_quiet_from  = cycle + LAST_TRANSFER_EDGE;
+      core_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+  endtask
+
+  task automatic set_axil_reset(input logic level);
+    rst_axil_n        = level;
+    axil_change_cycle = cycle;
+    if (level) begin
+      axil_quiet_until = cycle + AXIL_RELEASE_EDGE - 1;
+      phase_low_until  = cycle + PHASE_HIGH_EDGE - 1;
+      phase_high_cycle = cycle + PHASE_HIGH_EDGE;
+    end else begin
+      axil_quiet_from  = cycle + LAST_TRANSFER_EDGE;
+      axil_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      phase_low_from   = cycle + PHASE_LOW_EDGE;
+      phase_low_until  = 64'h7FFF_FFFF_FFFF_FFFF;
+      phase_high_cycle = -1;
+      phase_check      = 1'b0;
+    end
+  endtask
+
   task automatic assert_resets(input bit core, input bit axil);
     @(negedge clk);
-    if (core) begin
-      rst_core_n        = 1'b0;
-      core_change_cycle = cycle;
-      core_quiet_from   = cycle + LAST_TRANSFER_EDGE;
-      core_quiet_until  = 64'h7FFF_FFFF_FFFF_FFFF;
-    end
-    if (axil) begin
-      rst_axil_n        = 1'b0;
-      axil_change_cycle = cycle;
-      axil_quiet_from   = cycle + LAST_TRANSFER_EDGE;
-      axil_quiet_until  = 64'h7FFF_FFFF_FFFF_FFFF;
-      phase_low_from    = cycle + PHASE_LOW_EDGE;
-      phase_low_until   = 64'h7FFF_FFFF_FFFF_FFFF;
-      phase_check       = 1'b0;
-    end
+    if (core) set_core_reset(1'b0);
+    if (axil) set_axil_reset(1'b0);
   endtask
 
   task automatic release_resets(input bit core, input bit axil);
     @(negedge clk);
-    if (core) begin
-      rst_core_n        = 1'b1;
-      core_change_cycle = cycle;
-      core_quiet_until  = cycle + CORE_RELEASE_EDGE - 1;
-    end
-    if (axil) begin
-      rst_axil_n        = 1'b1;
-      axil_change_cycle = cycle;
-      axil_quiet_until  = cycle + AXIL_RELEASE_EDGE - 1;
-      phase_low_until   = cycle + CORE_RELEASE_EDGE - 1;
-    end
+    if (core) set_core_reset(1'b1);
+    if (axil) set_axil_reset(1'b1);
   endtask
 
   // axil_phase alternates from the cycle after release edge 4
   task automatic resume_phase_check();
-    while (cycle < axil_change_cycle + CORE_RELEASE_EDGE) @(negedge clk);
+    while (cycle < axil_change_cycle + PHASE_HIGH_EDGE) @(negedge clk);
     phase_previous = axil_phase;
     @(negedge clk);
     phase_check = 1'b1;
@@ -1011,7 +1026,7 @@ module mrp_tb;
     core_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
     axil_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
     phase_low_until  = 64'h7FFF_FFFF_FFFF_FFFF;
-    while (cycle < PHASE_LOW_EDGE + 1) @(negedge clk);
+    while (cycle < LOGIC_CLEAR_EDGE + 1) @(negedge clk);
     unknown_check = 1'b1;
     repeat (8) @(negedge clk);
     release_resets(1'b1, 1'b1);
@@ -1551,6 +1566,97 @@ module mrp_tb;
     if (!done) fail($sformatf("timed access to %h did not complete", address));
   endtask
 
+  // A START and a STATUS read offered together, with rst_core_n set to level
+  // at the falling edge that puts both handshakes on edge change_edge (1 or
+  // 2) of the change. Both readies rise after one axi_clk edge and hold to
+  // the next, so the edge is chosen from axil_phase while they are seen.
+  task automatic access_at_core_edge(input logic level, input longint change_edge,
+                                     output longint write_edge, output longint read_edge,
+                                     output logic [1:0] write_response, output logic [31:0] status);
+    bit changed;
+    bit write_done;
+    bit read_done;
+    bit response_done;
+    bit data_done;
+    axi_acquire();
+    @(negedge clk);
+    while (axi_edge_seen !== 1'b1) @(negedge clk);
+    changed        = 1'b0;
+    write_done     = 1'b0;
+    read_done      = 1'b0;
+    response_done  = 1'b0;
+    data_done      = 1'b0;
+    write_edge     = -1;
+    read_edge      = -1;
+    write_response = 2'b11;
+    status         = 32'hDEAD_DEAD;
+    axil_awaddr    = ADDR_START;
+    axil_wdata     = 32'h1;
+    axil_wstrb     = 4'hF;
+    axil_araddr    = ADDR_STATUS;
+    axil_awvalid   = 1'b1;
+    axil_wvalid    = 1'b1;
+    axil_arvalid   = 1'b1;
+    axil_bready    = 1'b1;
+    axil_rready    = 1'b1;
+
+    for (int steps = 0; steps < 400 && !(response_done && data_done); steps++) begin
+      if (!changed && axil_awready === 1'b1 && axil_arready === 1'b1 &&
+          axil_phase === (change_edge == 1 ? 1'b1 : 1'b0)) begin
+        set_core_reset(level);
+        changed = 1'b1;
+      end
+      if (axil_phase === 1'b1) begin
+        if (write_done && axil_bvalid === 1'b1) begin
+          write_response = axil_bresp;
+          response_done  = 1'b1;
+        end
+        if (read_done && axil_rvalid === 1'b1) begin
+          status    = axil_rdata;
+          data_done = 1'b1;
+        end
+        if (!write_done && axil_awready === 1'b1 && axil_wready === 1'b1) begin
+          write_done = 1'b1;
+          write_edge = changed ? cycle + 1 - core_change_cycle : -1;
+        end
+        if (!read_done && axil_arready === 1'b1) begin
+          read_done = 1'b1;
+          read_edge = changed ? cycle + 1 - core_change_cycle : -1;
+        end
+      end
+      @(negedge clk);
+      if (write_done) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid  = 1'b0;
+      end
+      if (read_done) axil_arvalid = 1'b0;
+    end
+
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_bready  = 1'b0;
+    axil_rready  = 1'b0;
+    axi_busy     = 1'b0;
+    if (!changed) fail($sformatf("rst_core_n never set to %b: START and STATUS readies did not meet", level));
+    if (!(response_done && data_done)) fail("START and STATUS around a core reset edge did not complete");
+  endtask
+
+  // Judges the START and STATUS read of access_at_core_edge
+  task automatic check_core_edge_access(input string name, input longint expected_edge,
+                                        input logic [1:0] expected_response, input logic expected_bit,
+                                        input longint write_edge, input longint read_edge,
+                                        input logic [1:0] write_response, input logic [31:0] status);
+    if (write_edge != expected_edge || read_edge != expected_edge)
+      fail($sformatf("%s: START taken at edge %0d and STATUS at edge %0d, expected edge %0d",
+                     name, write_edge, read_edge, expected_edge));
+    if (write_response !== expected_response || status[8] !== expected_bit)
+      fail($sformatf("%s: START response %b, expected %b, STATUS %h, expected bit 8 at %b",
+                     name, write_response, expected_response, status, expected_bit));
+    $display("%s: START %b and STATUS %h taken at edges %0d and %0d", name, write_response, status,
+             write_edge, read_edge);
+  endtask
+
   task automatic restart_program(input int first_job);
     program_first_job = first_job;
     jobs_started      = first_job;
@@ -1567,11 +1673,28 @@ module mrp_tb;
     int          pass_middle;
     longint      release_cycle;
     longint      start_edge;
+    longint      read_edge;
     logic [31:0] data;
     logic [1:0]  response;
     load_case("small");
     midpoint    = last_job_midpoint();
     cycle_limit = 300000;
+
+    // START and STATUS on edge 1 of a quiet core reset and of its release
+    write_expect(ADDR_JOB_COUNT, {8'h0, job_memory[0][39:16]}, 4'hF, RESP_OKAY);
+    write_expect(ADDR_JOB_TAG, {16'h0, job_memory[0][15:0]}, 4'hF, RESP_OKAY);
+    access_at_core_edge(1'b0, REFUSED_LAST_EDGE, start_edge, read_edge, response, data);
+    check_core_edge_access("edge 1 after rst_core_n falls", REFUSED_LAST_EDGE, RESP_SLVERR, 1'b1,
+                           start_edge, read_edge, response, data);
+    repeat (10) @(negedge clk);
+    access_at_core_edge(1'b1, REFUSED_LAST_EDGE, start_edge, read_edge, response, data);
+    check_core_edge_access("edge 1 after rst_core_n rises", REFUSED_LAST_EDGE, RESP_SLVERR, 1'b1,
+                           start_edge, read_edge, response, data);
+    repeat (20) @(negedge clk);
+    read_expect(ADDR_STATUS, 32'h0000_011F, 32'h0, RESP_OKAY);
+    read_expect(ADDR_ERROR, 32'h0000_0004, 32'h0000_0004, RESP_OKAY);
+    write_expect(ADDR_ERROR, 32'h4, 4'hF, RESP_OKAY);
+    if (in_ready !== 1'b0) fail("in_ready high after two refused STARTs");
 
     // Core reset alone while pass 1 of the last job streams in
     start_traffic();
@@ -1585,7 +1708,7 @@ module mrp_tb;
     while (program_busy) @(negedge clk);
     program_abort  = 1'b0;
     traffic_active = 1'b0;
-    while (cycle < core_change_cycle + PHASE_LOW_EDGE) @(negedge clk);
+    while (cycle < core_change_cycle + LOGIC_CLEAR_EDGE) @(negedge clk);
 
     // Register interface during the core reset
     read_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, RESP_OKAY);
@@ -1601,24 +1724,28 @@ module mrp_tb;
     start_refusals = 0;
     repeat (10) @(negedge clk);
 
-    // Release, with beat 0 offered throughout and START first seen at the
-    // first axi_clk edge from release edge 4
+    // Release with beat 0 offered throughout, and START and STATUS on
+    // release edge 2, the first that takes a job
     sink_check = 1'b0;
     checker_restart();
     sink_check = 1'b1;
     beat_index = 0;
     fill_restart();
     in_first_cycle = -1;
-    release_resets(1'b1, 1'b0);
+    in_ready_rise  = -1;
+    access_at_core_edge(1'b1, START_OKAY_EDGE, start_edge, read_edge, response, data);
     release_cycle = core_change_cycle;
-    while (!(cycle >= release_cycle + CORE_RELEASE_EDGE - 2 && axi_edge_seen === 1'b1)) @(negedge clk);
-    timed_access(1'b1, ADDR_START, 32'h1, cycle, release_cycle, data, response, start_edge);
-    if (response !== RESP_OKAY || start_edge < CORE_RELEASE_EDGE)
-      fail($sformatf("first START after the core reset (edge %0d): response %b", start_edge, response));
+    check_core_edge_access("edge 2 after rst_core_n rises", START_OKAY_EDGE, RESP_OKAY, 1'b0,
+                           start_edge, read_edge, response, data);
     restart_program(1);
     while (in_first_cycle < 0) @(negedge clk);
-    $display("after the core reset: START taken at edge %0d, first beat at edge %0d",
-             start_edge, in_first_cycle - release_cycle);
+    $display("after the core reset: START taken at edge %0d, in_ready high at edge %0d, first beat at edge %0d",
+             start_edge, in_ready_rise - release_cycle, in_first_cycle - release_cycle);
+    if (in_ready_rise - release_cycle - start_edge != START_READY_EDGE ||
+        in_first_cycle - release_cycle != FIRST_BEAT_EDGE)
+      fail($sformatf("after the core reset: in_ready high %0d edges after the START, first beat at edge %0d, expected %0d and %0d",
+                     in_ready_rise - release_cycle - start_edge, in_first_cycle - release_cycle,
+                     START_READY_EDGE, FIRST_BEAT_EDGE));
     wait_case_done();
     repeat (100) @(negedge clk);
     traffic_active = 1'b0;
@@ -1628,15 +1755,24 @@ module mrp_tb;
     read_expect(ADDR_ERROR, 32'h0000_0007, {29'h0, start_refusals != 0, 2'b00}, RESP_OKAY);
     $display("after the core reset: %0d records, %0d descriptors", records_seen, descriptors_seen);
 
-    // Both resets together while the last job sends its output
+    // Both resets together while the last job sends its output, with a beat
+    // held on the out_ link so that its offer must last to edge 2
     start_traffic();
     wait_expect_line(midpoint);
+    out_hold_records = 0;
+    repeat (2) @(negedge clk);
     while (out_valid !== 1'b1) @(negedge clk);
     if (expect_done()) fail("the last job ended before both resets");
     program_abort = 1'b1;
     axi_abort     = 1'b1;
     assert_resets(1'b1, 1'b1);
     $display("both resets asserted at cycle %0d, expect line %0d of %0d", cycle, expect_index, expect_total);
+    while (cycle < core_change_cycle + LAST_TRANSFER_EDGE) begin
+      if (out_valid !== 1'b1)
+        fail($sformatf("held out_ beat withdrawn at edge %0d of the core reset", cycle - core_change_cycle));
+      @(negedge clk);
+    end
+    out_hold_records = -1;
     while (program_busy || axi_busy) @(negedge clk);
     program_abort  = 1'b0;
     traffic_active = 1'b0;
@@ -1655,7 +1791,7 @@ module mrp_tb;
     // First access on the first accepting edge
     timed_access(1'b1, ADDR_JOB_COUNT, {8'h0, job_memory[0][39:16]}, release_cycle + LAST_TRANSFER_EDGE,
                  release_cycle, data, response, start_edge);
-    if (response !== RESP_OKAY || start_edge < AXIL_FIRST_EDGE)
+    if (response !== RESP_OKAY || start_edge != AXIL_FIRST_EDGE)
       fail($sformatf("first write after both resets: taken at edge %0d (first accepting edge %0d), response %b",
                      start_edge, AXIL_FIRST_EDGE, response));
     $display("first write after both resets taken at edge %0d", start_edge);
@@ -1702,11 +1838,19 @@ module mrp_tb;
     if (!accepted) fail("JOB_TAG write before the AXI reset was not accepted");
     axi_step();
     if (axil_bvalid !== 1'b1) fail("no write response pending when the AXI reset arrives");
-    assert_resets(1'b0, 1'b1);
+
+    // Asserted just after an axi_clk edge, so edge 2 is marked and the
+    // response is cleared at an unmarked edge 3
+    set_axil_reset(1'b0);
     $display("AXI reset asserted at cycle %0d with a write response pending", cycle);
 
-    // Response and read ready offered from the first edge with no transfer
-    while (cycle < axil_change_cycle + LAST_TRANSFER_EDGE) @(negedge clk);
+    // The pending response holds to the clearing edge, then response and
+    // read ready are offered from the first edge with no transfer
+    while (cycle < axil_change_cycle + LAST_TRANSFER_EDGE) begin
+      if (axil_bvalid !== 1'b1)
+        fail($sformatf("BVALID withdrawn at edge %0d of the AXI reset", cycle - axil_change_cycle));
+      @(negedge clk);
+    end
     axil_bready = 1'b1;
     axil_rready = 1'b1;
     repeat (40) @(negedge clk);
@@ -1719,7 +1863,7 @@ module mrp_tb;
     // Read of ID offered from release edge 3, taken on the first accepting edge
     timed_access(1'b0, ADDR_ID, 32'h0, release_cycle + LAST_TRANSFER_EDGE, release_cycle,
                  data, response, accept_edge);
-    if (accept_edge < AXIL_FIRST_EDGE || response !== RESP_OKAY || data !== ID_VALUE)
+    if (accept_edge != AXIL_FIRST_EDGE || response !== RESP_OKAY || data !== ID_VALUE)
       fail($sformatf("first read after the AXI reset: taken at edge %0d (first accepting edge %0d), %h response %b",
                      accept_edge, AXIL_FIRST_EDGE, data, response));
     $display("first read after the AXI reset taken at edge %0d", accept_edge);
@@ -1740,7 +1884,7 @@ module mrp_tb;
       if (completion_cycle[i] > axil_quiet_from - LAST_TRANSFER_EDGE - 4 &&
           completion_cycle[i] < release_cycle + AXIL_FIRST_EDGE + 4)
         fail($sformatf("completion %0d at cycle %0d lies too close to the AXI reset to judge", i, completion_cycle[i]));
-      if (completion_cycle[i] > release_cycle + AXIL_RELEASE_EDGE) begin
+      if (completion_cycle[i] >= release_cycle + RECORD_FIRST_EDGE) begin
         counted++;
         last_counted = i;
       end
@@ -2002,6 +2146,9 @@ module mrp_tb;
     bit          ready_at_edge2;
     logic [31:0] done_before;
     logic [31:0] done_expected;
+    logic [31:0] done_after;
+    logic [31:0] tag_after;
+    logic [1:0]  tag_response;
     load_case("registers");
     case_beats     = beat_total;
     normal_latency = -1;
@@ -2089,6 +2236,37 @@ module mrp_tb;
       read_expect(ADDR_DONE_COUNT, 32'hFFFF_FFFF, done_expected, RESP_OKAY);
       read_expect(ADDR_LAST_TAG, 32'hFFFF_FFFF, {16'h0, job_memory[1][15:0]}, RESP_OKAY);
       read_expect(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, RESP_OKAY);
+    end
+
+    // Completion descriptor held over an AXI reset and sent on release edge
+    // 2, which is not recorded, or on edge 3, which is
+    for (longint record_edge = RECORD_FIRST_EDGE - 1; record_edge <= RECORD_FIRST_EDGE; record_edge++) begin
+      name = $sformatf("completion on edge %0d after rst_axil_n rises", record_edge);
+      write_expect(ADDR_JOB_COUNT, {8'h0, job_memory[1][39:16]}, 4'hF, RESP_OKAY);
+      write_expect(ADDR_JOB_TAG, {16'h0, job_memory[1][15:0]}, 4'hF, RESP_OKAY);
+      desc_open_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      replay_job(1);
+      write_expect(ADDR_START, 32'h1, 4'hF, RESP_OKAY);
+      wait_descriptor_offer(name);
+      assert_resets(1'b0, 1'b1);
+      repeat (8) @(negedge clk);
+      release_resets(1'b0, 1'b1);
+      desc_open_cycle = axil_change_cycle + record_edge - 1;
+      resume_phase_check();
+      while (completions_seen == 0 && cycle < axil_change_cycle + 100) @(negedge clk);
+      if (completions_seen == 0 || completion_cycle[0] - axil_change_cycle != record_edge)
+        fail($sformatf("%s: sent at edge %0d", name, completions_seen == 0 ? -1 : completion_cycle[0] - axil_change_cycle));
+      wait_job_done(name, 2000);
+      desc_open_cycle = 0;
+      repeat (20) @(negedge clk);
+      done_expected = record_edge >= RECORD_FIRST_EDGE ? 32'd1 : 32'd0;
+      axi_read(ADDR_DONE_COUNT, done_after, response);
+      axi_read(ADDR_LAST_TAG, tag_after, tag_response);
+      if (done_after !== done_expected || tag_after !== (done_expected != 0 ? {16'h0, job_memory[1][15:0]} : 32'h0) ||
+          response !== RESP_OKAY || tag_response !== RESP_OKAY)
+        fail($sformatf("%s: DONE_COUNT %h and LAST_TAG %h, expected %h and %h", name, done_after, tag_after,
+                       done_expected, done_expected != 0 ? {16'h0, job_memory[1][15:0]} : 32'h0));
+      $display("%s: DONE_COUNT %0d, LAST_TAG %h", name, done_after, tag_after);
     end
     traffic_active = 1'b0;
   endtask

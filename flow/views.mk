@@ -32,7 +32,7 @@ define stage
 endef
 endif
 
-.PHONY: views check-views mean-arrivals hold-correlation
+.PHONY: views check-views mean-arrivals hold-correlation sram-paths
 
 views: $(HANDOFF_DB) $(BUILD_DIR)/$(LAYOUT).gds $(VIEW_FILES)
 
@@ -111,3 +111,16 @@ hold-correlation: $(BUILD_DIR)/5_1_held.odb $(BUILD_DIR)/5_1_grt.odb $(HANDOFF_D
 	python3 scripts/hold_correlation.py $(BUILD_DIR)/reports/hold_FF_5_1_held.txt $(BUILD_DIR)/reports/hold_FF_5_1_final.txt
 	python3 scripts/hold_correlation.py $(BUILD_DIR)/reports/hold_FF_5_1_final.txt $(BUILD_DIR)/reports/hold_FF_5_1_grt.txt
 	python3 scripts/hold_correlation.py $(BUILD_DIR)/reports/hold_FF_5_1_grt.txt $(BUILD_DIR)/reports/hold_FF_$(LAYOUT).txt
+
+# The worst SRAM paths at each corner in each mode, each in a session of its
+# own on the corner's sign-off extraction: the macros have a typical view
+# only, so these figures are estimates and are given apart
+sram-paths: $(HANDOFF_DB) $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef)
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  SRAM_DB=$(HANDOFF_DB) SRAM_CORNER=$$corner SRAM_MODE=$$mode SRAM_SPEF=$(SIGNOFF_SPEF)/$$corner.spef \
+	  SRAM_REPORT=$(BUILD_DIR)/reports/sram_paths_$${corner}_$$mode.txt \
+	    $(VIEW_ROAD) scripts/sram_paths.tcl > $(BUILD_DIR)/logs/sram_paths_$${corner}_$$mode.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/logs/sram_paths_$${corner}_$$mode.log; exit 1; }; \
+	  grep -v "^#" $(BUILD_DIR)/reports/sram_paths_$${corner}_$$mode.txt; \
+	done; done

@@ -47,7 +47,7 @@ $(eval $(call content_stamp,5_1_grt,END,flow/grt.tcl flow/repair_placed.tcl flow
 $(eval $(call content_stamp,5_2_route,END,flow/route.tcl $(VIEWS)))
 $(eval $(call content_stamp,6_final,END,flow/final.tcl constraints/mrp_func.sdc $(VIEWS)))
 
-.PHONY: synth floorplan global place cts grt route final eco eco2 early bench ci check-floorplan clean FORCE \
+.PHONY: synth floorplan global place cts grt route final eco ecoclk eco2 early bench ci check-floorplan clean FORCE \
         latency reset-xstate scan-flush slvt-share outline-check idle-power own-checks signoff
 
 # ----------------------------------------------------------------------------
@@ -63,6 +63,7 @@ grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 final: $(BUILD_DIR)/6_final.odb
 eco: $(BUILD_DIR)/6_eco.gds
+ecoclk: $(BUILD_DIR)/6_ecoclk.gds
 eco2: $(BUILD_DIR)/6_eco2.gds
 
 # The layout that sign-off and the own checks judge: the routed one, or the
@@ -164,6 +165,13 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1)_1.odb $(STAMPS)/$(1).sha
 	$$(call stage,$(1),ECO_TOUCHED="$(BUILD_DIR)/$(1)_1_fix_touched.txt $(foreach session,$(ECO_HOLD_SESSIONS),$(BUILD_DIR)/$(1)_1_hold_$(subst :,_,$(session))_touched.txt)" \
 	  ECO_ROUTE_INPUT=$(1)_1 ECO_ROUTE_OUTPUT=$(1) $(4) $(OPENROAD) flow/eco_route.tcl)
 endef
+
+# A clock ECO on the routed layout without routing: the clock buffers listed
+# in flow/eco_clock_vt.txt take their SLVT cells, which keep footprint and
+# pins, so the sign-off extraction of 6_final still holds. Judged with
+# LAYOUT=6_ecoclk.
+$(BUILD_DIR)/6_ecoclk.odb: $(BUILD_DIR)/6_final.odb flow/eco_clock_vt.tcl flow/eco_clock_vt.txt
+	$(call stage,6_ecoclk,ECO_INPUT=6_final ECO_OUTPUT=6_ecoclk ECO_BUFFERS=flow/eco_clock_vt.txt $(OPENROAD) flow/eco_clock_vt.tcl)
 
 $(eval $(call eco_round,6_eco,6_final,build/signoff/mrp.eco-spef,))
 $(eval $(call eco_round,6_eco2,6_eco,build/signoff/mrp.eco2-spef,ECO_KEEP_CLOCK_GUIDES=1 ECO_WIDE_PORT_LIFT=1 ECO_WIRE_DETOUR=1 ECO_PORT_SKEW_LIMIT_PS=15))

@@ -7,20 +7,20 @@ Heilbronn-MRP Integration Notes
 
 Heilbronn-MRP is a hard block of 255.0 um x 209.0 um in ASAP7, implemented
 flat as level ``mrp`` with top module ``mrp`` for 1.0 GHz at SS (0.63 V,
-100 C). It holds 17 SRAM macros and about 112,000 standard cells
+100 C). It holds 17 SRAM macros and about 139,000 standard cells
 after layout. It has one clock port, two asynchronous reset inputs, 16 scan
 chains and 596 signal ports on its four edges, and it takes its supply on M9
 straps over the whole block. The ports and registers are specified in the
 interface specification, and the function in the block specification.
 
 The pin plan (section 3) holds from run ``place-4`` on. The power, IR drop
-and open items are those of the whole sign-off runs ``signoff-8`` and
-``signoff-9`` on the routed layout of run ``route-7``. The views, the
-clock-tree arcs and mean clock arrivals of section 4, the chain lengths of
-section 6 and the port arc table of section 7 are those of run ``route-7``
-(``make views``, ``make check-views`` with 24 checks passed, and ``make -f
-flow/views.mk mean-arrivals``, on the sign-off parasitics of
-``signoff-8``). ``signoff-9`` gave SIGNOFF PASS for ``mrp`` on that layout.
+and open items are those of the sign-off run ``signoff-13`` on the layout
+of the clock ECO ``make ecoclk`` on run ``route-12``, which gave SIGNOFF
+PASS for ``mrp``. The views, the clock-tree arcs and mean clock arrivals of
+section 4, the chain lengths of section 6 and the port arc table of section
+7 are those of that layout (``make -f flow/views.mk views LAYOUT=6_ecoclk``,
+``check-views`` with 24 checks passed, and ``mean-arrivals``, on the
+sign-off parasitics of ``signoff-13``).
 Figures that rest on the typical-only SRAM models (``fakeram_256x64`` and
 ``fakeram7_128x64``) are estimates and are marked so.
 
@@ -190,20 +190,20 @@ Clock         Period   Mode       Source
 ``scan_clk``  10.0 ns  ``shift``  Port ``clk``
 ============  =======  =========  ==========================================
 
-The block's clock tree starts at the ``clk`` pin. The port budgets count
-from the register nearest the mean clock arrival of each clock. On the
-routed layout of ``route-7`` (``make -f flow/views.mk mean-arrivals``) that
-register's arrival is 526.5 ps at SS, 382.6 ps at TT and 300.7 ps at FF for
-``clk``, and 596.3, 431.4 and 339.7 ps for ``axi_clk``. The timing models give
-the tree's spread as clock-tree path arcs of the ``clk`` pin, listed below
-(run ``route-7``, sign-off parasitics), and the top's tree must allow for
-them.
+The block's clock tree starts at the ``clk`` pin. The port budgets count from
+the register nearest the mean clock arrival of each clock. On the routed layout
+of ``route-12`` with ``make ecoclk`` (``make -f flow/views.mk mean-arrivals``)
+that register's arrival is 610.8 ps at SS, 442.6 ps at TT and 349.9 ps at FF
+for ``clk``, and 604.4, 440.1 and 349.5 ps for ``axi_clk``. The timing models
+give the tree's spread as clock-tree path arcs of the ``clk`` pin, listed below
+(run ``route-12`` with ``make ecoclk``, sign-off parasitics), and the top's
+tree must allow for them.
 
 ======================  =======  =======  =======
 Arc of ``clk`` (ps)     SS       TT       FF
 ======================  =======  =======  =======
-Minimum, rise and fall  333-351  252-266  200-205
-Maximum, rise and fall  543-617  406-440  329-345
+Minimum, rise and fall  373-399  280-293  227-234
+Maximum, rise and fall  585-628  437-456  352-364
 ======================  =======  =======  =======
 
 4.2 AXI4-Lite clock and phase
@@ -281,8 +281,8 @@ or together. The edges are derived in the block specification, section 11.
 
 The block has 16 scan chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and ``scan_en`` at 1 selects the scan inputs and opens every
-clock gate. The chains of run ``route-7`` hold 19,371 flip-flops, 15 chains of
-1,211 and one of 1,206. They shift at 100 MHz with 2.0 ns of budget at every
+clock gate. The chains of run ``route-12`` hold 19,413 flip-flops, 15 chains
+of 1,214 and one of 1,203. They shift at 100 MHz with 2.0 ns of budget at every
 port each way. Both reset inputs must be held high while the chains shift.
 The ASAP7 scan flip-flop has only an inverted output, so each stage inverts
 the shifted data and the patterns must allow for it. In mode ``func``,
@@ -312,8 +312,8 @@ All but clock, ``scan_en``, resets  ``scan_clk``  2.0 ns    Mode ``shift``
 ==================================  ============  ========  =======================================
 
 The timing models' arcs at the ports are listed below in ps, without derates
-or uncertainty (views of run ``route-7``, sign-off parasitics of
-``signoff-8``), as printed by ``python3 scripts/port_arcs.py`` from the models that ``make views``
+or uncertainty (views of run ``route-12`` with ``make ecoclk``, sign-off
+parasitics of ``signoff-13``), as printed by ``python3 scripts/port_arcs.py`` from the models that ``make views``
 writes. Each range runs over the ports of the row and takes the worse of
 rise and fall. Setup and hold are counted from the ``clk`` edge at the
 block's pin, and clock-to-output is given at a load of 5 fF.
@@ -321,19 +321,19 @@ block's pin, and clock-to-output is given at a load of 5 fF.
 ==============================  ============  ==========  ==========  ==========
 Ports                           Arc           SS          TT          FF
 ==============================  ============  ==========  ==========  ==========
-``in_*`` inputs                 Setup         -235..-178  -196..-161  -169..-147
-``in_*`` inputs                 Hold          231..281    192..225    173..194
-``in_ready``                    Clock to out  595         437         346
-``out_ready``                   Setup, hold   -60, 300    -61, 233    -60, 198
-``out_*`` outputs               Clock to out  538..609    395..447    314..353
-``desc_ready``                  Setup, hold   -70, 302    -66, 234    -63, 199
-``desc_*`` outputs              Clock to out  566..718    417..516    331..401
-``axil_*`` inputs               Setup         -206..-158  -181..-147  -162..-137
-``axil_*`` inputs               Hold          224..272    183..215    165..188
-``axil_*`` outputs              Clock to out  627..659    459..482    364..381
-``axil_phase``                  Clock to out  567         418         332
-``rst_core_n``, ``rst_axil_n``  Setup         -491..-367  -372..-286  -306..-239
-``scan_out``                    Clock to out  596..817    438..597    347..470
+``in_*`` inputs                 Setup         -292..-216  -234..-192  -196..-173
+``in_*`` inputs                 Hold          273..340    223..265    200..224
+``in_ready``                    Clock to out  690         508         404
+``out_ready``                   Setup, hold   -140, 336   -115, 265   -98, 227
+``out_*`` outputs               Clock to out  608..663    449..492    357..394
+``desc_ready``                  Setup, hold   -93, 311    -87, 252    -81, 218
+``desc_*`` outputs              Clock to out  600..809    441..582    350..451
+``axil_*`` inputs               Setup         -289..-266  -239..-221  -206..-193
+``axil_*`` inputs               Hold          323..351    255..273    222..231
+``axil_*`` outputs              Clock to out  628..664    464..487    371..387
+``axil_phase``                  Clock to out  606         465         387
+``rst_core_n``, ``rst_axil_n``  Setup         -497..-382  -386..-303  -323..-258
+``scan_out``                    Clock to out  667..862    491..631    389..498
 ==============================  ============  ==========  ==========  ==========
 
 The 13 AXI4-Lite inputs that the register map ignores (the two low address
@@ -359,12 +359,12 @@ Inside the block the M9 straps feed an M8 and M7 mesh, M5 and M6 straps over
 the band and the banks, and the M1 and M2 rails. The top must join every
 strap on M9, with straps that overlap them at the same x and width.
 
-The static IR drop of ``signoff-8`` was 1.58% (11.1 mV), from the block's
+The static IR drop of ``signoff-13`` was 1.59% (11.1 mV), from the block's
 M9 straps to the cell and macro pins, with each ``fakeram_256x64`` at 4 mW
 and the ``fakeram7_128x64`` at 2 mW (an estimate). The drops of the levels
 add, so the top's grid must keep its own drop to the block's straps within
-the remaining 1.42% of the 3% limit on each rail. The block's power on the
-sustained workload at TT was 125.2 mW in ``signoff-8``, most of it the
+the remaining 1.41% of the 3% limit on each rail. The block's power on the
+sustained workload at TT was 125.7 mW in ``signoff-13``, most of it the
 SRAMs' stated figures (an estimate).
 
 9 Routing layers and keep-outs
@@ -381,13 +381,13 @@ placed inside the outline.
 10 Open items
 =============
 
-No sign-off item is open: ``signoff-9`` on the routed layout of
-``route-7``, from which the views were built, passed every item, and
-``signoff/pending`` is empty. The smallest margins are setup +9.1 ps at SS
-inside the block, +32.5 ps at SS on ``axil_phase``, and hold +1.8 ps at FF
-(``u_out_link.completion_error[0]_reg`` to
-``u_regs.done_pending_error[0]_reg``); a top whose flat timing reads hold
-a few ps worse than the block alone will see that path first.
+No sign-off item is open: ``signoff-13`` on the layout from which the
+views were built passed every item, and ``signoff/pending`` is empty. The
+smallest margins are setup +15.4 ps at SS inside the block, +62.4 ps at SS
+on ``axil_phase``, hold +10.4 ps at FF (``u_regs.job_tag_register[11]_reg``
+to ``u_regs.start_tag[11]_reg``) and +12.4 ps at TT, and port skew 48.3 ps
+on ``clk`` at SS against the 50 ps limit. A top whose flat timing reads
+hold a few ps worse than the block alone will see those paths first.
 
 The views have these limits of their own. No timing model of mode ``shift``
 is written. The models carry no derates (section 2.3). The SRAMs have no

@@ -85,7 +85,16 @@ before its verdict was read, and none of its figures is used. Runs
 one ``make signoff`` of ``0d8c1fa`` (the flow of ``901a9ce``) from a
 clean checkout, on a new machine; the hold of ``grt-10`` is that of the
 last session on the final guides (mode ``func`` at FF). ``signoff-11``
-is its sign-off run, which passed.
+is its sign-off run, which passed. Runs ``place-12``, ``cts-13``,
+``grt-11`` and ``route-12`` are the stages of ``make grt`` and ``make
+signoff`` from one clean checkout of ``48abde2`` (RTL ``51d0831``, the
+flow of ``901a9ce``); the hold of ``cts-13`` is what the tree's session
+left at FF, and the slack of ``grt-11`` is that of the ``axil_phase``
+output on the final guides (+45.2 ps inside the block). ``signoff-12`` is
+its sign-off run, which failed on port skew alone. Run ``eco-12`` timed
+sets of clock buffers with SLVT cells on that layout and its extraction,
+and its figures are those of the kept set. ``signoff-13`` judges the
+layout of ``make ecoclk`` (commit ``d65e4f7``) on ``route-12``.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -168,4 +177,11 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``route-10``           901a9ce     routed     n/a       n/a       n/a    n/a       n/a      n/a       ``closure.rst``
 ``route-11``           0d8c1fa     routed     n/a       n/a       n/a    none      0        30,198    ``closure.rst``
 ``signoff-11``         0d8c1fa     sign-off   +25.7     0         +1.1   n/a       n/a      n/a       ``signoff.rst``
+``place-12``           48abde2     placed     +13.9     0         n/a    n/a       n/a      26,551    ``closure.rst``
+``cts-13``             48abde2     tree       +0.2      0         -46.9  n/a       n/a      27,428    ``closure.rst``
+``grt-11``             48abde2     global rt  +13.2     0         +20.0  none      n/a      30,518    ``closure.rst``
+``route-12``           48abde2     routed     n/a       n/a       n/a    none      0        30,531    ``closure.rst``
+``signoff-12``         48abde2     sign-off   +15.4     0         +10.4  n/a       n/a      n/a       ``signoff.rst``
+``eco-12``             see record  reading    +15.5     n/a       +10.4  n/a       n/a      n/a       ``closure.rst``
+``signoff-13``         d65e4f7     sign-off   +15.4     0         +10.4  n/a       n/a      n/a       ``signoff.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

@@ -4,16 +4,16 @@ mrp,bench_idle_start_ns,75
 mrp,bench_job_cycles,3305
 mrp,bench_workload_end_ns,27573
 mrp,bench_workload_start_ns,7743
-mrp,cell_area_um2,18342.1
+mrp,cell_area_um2,18674.5
 mrp,core_area_um2,50895.6
 mrp,die_area_um2,53295
 mrp,excepted_endpoints,40
 mrp,exceptions,8
-mrp,hold_slack_ns,0.001143
+mrp,hold_slack_ns,0.010429
 mrp,max_delays_ns,1
 mrp,period_ns,1
-mrp,power_mw,125.207
-mrp,setup_slack_ns,0.025742
-mrp,synth_cells,95014
-mrp,timed_endpoints,81140
-mrp,wire_length_um,905115
+mrp,power_mw,125.656
+mrp,setup_slack_ns,0.015448
+mrp,synth_cells,95123
+mrp,timed_endpoints,81308
+mrp,wire_length_um,912266

@@ -703,3 +703,132 @@ flush of all 16 chains from two random starts, SLVT share 0.72% (965 of
 
 The hold margin at FF is the thinnest figure of the run: +1.1 ps on the
 path that section 8 and ``runs/closure.rst`` section 15 describe.
+
+11 Run ``signoff-12``: the routed layout of ``route-12``
+--------------------------------------------------------
+
+``signoff-12`` is the sign-off run of ``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` on the layout of ``route-12`` (RTL ``51d0831``;
+``runs/closure.rst`` section 19), run in the checkout of ``9c42145``. It
+ran ``signoff run signoff/mrp.toml -j 12 -D layout=6_final --record`` with
+signoff 1.6d, then the own checks. Verdict::
+
+  SIGNOFF FAIL mrp (not signed off): 27 passed; failed: clocks; not
+    applicable: lock, frozen, antenna, levels, faults, record
+
+The worst timing items and the miss, with the tool's lines::
+
+  pass setup/func/SS: 0.015448 ns (at least 0),
+    u_engine.g_lane[2].u_lane.offer_bank[2]_reg/QN to _085070_/ENA
+  pass output_setup/func/SS: 0.016638 ns (at least 0),
+    u_clocks.axil_phase_reg/QN to axil_phase
+  pass hold/func/SS: 0.028336 ns (at least 0),
+    u_front.u_quant.rec_data[58]_reg/QN to
+    u_engine.u_sched.fill_data[58]_reg/D
+  pass hold/func/TT: 0.017339 ns (at least 0), the same path
+  pass hold/func/FF: 0.010429 ns (at least 0),
+    u_regs.job_tag_register[11]_reg/QN to u_regs.start_tag[11]_reg/D
+  pass hold/shift/FF: 0.010429 ns, the same path
+  pass slew/func/SS: 0 pins over; worst u_clocks.u_front_gate.u_icg/SE
+    0.3013 ns (at most 0.32)
+  pass slew/func/TT: 47.455 ps (at most 60),
+    u_engine.u_xbar.grant_pointer[15][1]_reg/CLK; 0 of 19415 pins over
+  fail port_skew/func/SS/clk: 0.076893 ns (at most 0.05),
+    u_clocks.axil_phase_reg/CLK at 0.6475, mean 0.5706; 3 of 462 port
+    registers over
+  fail port_skew/func/TT/clk: 0.059087 ns (at most 0.05),
+    u_clocks.axil_phase_reg/CLK at 0.4739, mean 0.4148; 1 of 462 port
+    registers over
+
+Mode ``shift`` gives the same hold figures at each corner. ``gatesim``
+(24 of 24), ``rtl`` (7 of 7), ``equiv``, drc, lvs, routing and IR drop
+passed. Power on the workload at TT is 125.6 mW, the static IR drop 1.59%
+(11.1 mV, an estimate on the SRAMs' stated power), the wire length
+912,266 um with 1,347,643 vias, and 139,121 standard cells stand in the
+routed layout (18,674.5 um2). The run's last group, ``routing``, ended at
+1,644 s. Its ``--record`` renewed ``runs/signoff.csv`` in the run's
+checkout, and that file was not kept, because ``signoff-13`` records the
+layout that is signed off.
+
+The own checks on the same layout passed: latency (every read at 4 cycles,
+writes at most 4), four-state reset (4 runs), scan flush of all 16 chains
+from two random starts, SLVT share 0.86% (1,203 of 139,121 standard
+cells), outline, and idle power 5.18% (1.369 mW against 26.415 mW of
+standard-cell power).
+
+12 Run ``signoff-13``: ``make ecoclk`` on ``route-12``
+------------------------------------------------------
+
+``signoff-13`` judges the layout of the clock ECO ``make ecoclk`` (commit
+``d65e4f7``, ``runs/closure.rst`` section 19) on ``route-12``: 18 clock
+buffers with their SLVT cells and no other change. It ran ``signoff run
+signoff/mrp.toml -j 12 -D layout=6_ecoclk --record`` with signoff 1.6d
+in the run's checkout, brought forward to ``d65e4f7``. Verdict::
+
+  SIGNOFF PASS mrp: 28 passed; not applicable: lock, frozen, antenna,
+    levels, faults, record
+
+The worst timing items, with the tool's lines::
+
+  pass setup/func/SS: 0.015448 ns (at least 0),
+    u_engine.g_lane[2].u_lane.offer_bank[2]_reg/QN to _085070_/ENA
+  pass output_setup/func/SS: 0.062424 ns (at least 0),
+    u_clocks.axil_phase_reg/QN to axil_phase
+  pass hold/func/SS: 0.012579 ns (at least 0), u_regs.done_pending_reg/QN
+    to u_regs.done_pending_error[0]_reg/SI
+  pass hold/func/TT: 0.012439 ns (at least 0), engine_busy_q_reg/QN to
+    u_engine.u_sched.walker_count[11][3]_reg/SI
+  pass hold/func/FF: 0.010429 ns (at least 0),
+    u_regs.job_tag_register[11]_reg/QN to u_regs.start_tag[11]_reg/D
+  pass slew/func/SS: 0 pins over; worst u_clocks.u_front_gate.u_icg/SE
+    0.3013 ns (at most 0.32)
+
+and from the ``clocks`` group::
+
+  pass slew/func/TT: 47.455 ps (at most 60),
+    u_engine.u_xbar.grant_pointer[15][1]_reg/CLK; 0 of 19415 pins over
+  pass port_skew/func/SS/clk: 0.048322 ns (at most 0.05),
+    u_out_link.desc_data[48]_reg/CLK at 0.5222, mean 0.5705; 0 of 462
+    port registers over
+  pass port_skew/func/TT/clk: 0.035456 ns (at most 0.05),
+    u_clocks.axil_phase_reg/CLK at 0.4502, mean 0.4148; 0 of 462 port
+    registers over
+  pass port_skew/func/SS/axi_clk: 0.0057296 ns (at most 0.1),
+    u_regs.aw_index_in[3]_reg/CLK at 0.5728, mean 0.5671; 0 of 80 port
+    registers over
+
+Mode ``shift`` gives the same hold figures at each corner. ``gatesim``
+(24 of 24), ``rtl`` (7 of 7), ``equiv``, drc, lvs, routing and IR drop
+passed. Power on the workload at TT is 125.7 mW, the static IR drop 1.59%
+(11.1 mV, an estimate on the SRAMs' stated power), the wire length
+912,266 um with 1,347,643 vias, and 139,121 standard cells stand in the
+layout (18,674.5 um2). The run took 1,899 s. It renewed
+``runs/signoff.csv``, which now holds these figures in place of those of
+``signoff-11``.
+
+The own checks on the layout of ``make ecoclk``: scan flush of all 16
+chains from two random starts, SLVT share 0.88% (1,221 of 139,121
+standard cells), outline, and idle power 5.28% (1.396 mW against 26.450 mW of standard-cell power)
+passed. Latency (every
+read at 4 cycles, writes at most 4) and four-state reset (4 runs) simulate
+the RTL, which the ECO does not change, and passed in the ``make signoff``
+of ``route-12``. The hand-off views were built from this layout by
+``make -f flow/views.mk views LAYOUT=6_ecoclk`` and passed ``make -f
+flow/views.mk check-views LAYOUT=6_ecoclk`` (24 checks).
+
+The worst paths on the SRAM macros, which have a typical view only, were
+read apart by ``make -f flow/views.mk sram-paths LAYOUT=6_ecoclk`` on this
+run's extraction. Each is an estimate. Both modes give the same hold.
+
+======  ============  ============  ============  ============
+Corner  Hold from     Hold to       Setup from    Setup to
+        outputs       inputs        outputs       inputs
+======  ============  ============  ============  ============
+SS      +44.4 ps      +88.8 ps      +665.0 ps     +473.0 ps
+TT      +75.0 ps      +47.7 ps      +694.7 ps     +612.9 ps
+FF      +92.2 ps      +22.7 ps      +708.7 ps     +692.5 ps
+======  ============  ============  ============  ============
+
+The outputs are the macros' read data, and the setup figures are those
+of mode ``func``. No worst path of the block at any corner lies on an SRAM
+pin in this run.

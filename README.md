@@ -13,9 +13,10 @@ project's own Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/mrp-final.png)
 
-The picture shows run `route-11` (see `runs/runs.rst` and `runs/closure.rst`
-section 18): the routed and filled layout of one `make signoff` from a clean
-checkout with an empty build folder (commit `0d8c1fa`), with
+The picture shows run `route-12` (see `runs/runs.rst` and `runs/closure.rst`
+section 19): the routed and filled layout of `make signoff` from a clean
+checkout with an empty build folder (commit `48abde2`, RTL `51d0831`), which
+the clock ECO `make ecoclk` changes in cell masters only, with
 buffer 0 as the north row of banks, buffer 1 as the south row, the bin queue
 above the south row, the band of logic between them, and the link pins
 spread over the west and east edges by the written pin plan.
@@ -33,89 +34,97 @@ transferred at edge 1, 2 or 3 of an AXI reset was dropped). The bench tests
 `status_busy` and `reset_axil_start` fail before that change and pass after
 it. The outline is 255.0 um x 209.0 um (53,295 um2).
 
-**The RTL of `51d0831` has no signed-off layout yet.** Run `route-12`, the
-stages of `make signoff` on the changed RTL, is under way, and the table
-below still gives the figures of run `route-11` on the RTL of `298d059`,
-apart from the bench and coverage rows. The worst hold path at SS of
-`signoff-11` starts at an SRAM output, and every SRAM path is timed on the
-macros' typical view only, so that figure is an estimate.
+**The block is signed off on the layout of run `route-12` with the clock
+ECO `make ecoclk`.** Run `route-12` is `make grt THREADS=12` and then
+`make signoff THREADS=12 SIGNOFF_ARGS=--record`, from one clean checkout
+of `48abde2` (RTL `51d0831`, the flow of `901a9ce`) with an empty build
+folder. The checkout was brought forward to `9c42145` once detailed routing
+had started, a change of the bench, the documents and a report target only,
+and `make synth` of that commit writes the same netlist byte for byte. Its
+sign-off run, `signoff-12`, failed on port skew alone:
+`u_clocks.axil_phase_reg` was clocked 76.9 ps after the port registers'
+mean at SS (limit 50 ps), and the output link's `out_valid` and
+`desc_valid` registers 58 ps after it. The scripted ECO stage `make
+ecoclk` (commit `d65e4f7`) gives 18 clock buffers on the delay chains ahead
+of them their SLVT cells, which moves no cell and no wire. The sign-off run
+of that layout, `signoff-13`, printed `SIGNOFF PASS mrp: 28 passed` (not
+applicable: lock, frozen, antenna, levels, faults, record), and every own
+check passed (`runs/signoff.rst` sections 11 and 12, `runs/closure.rst`
+section 19). `signoff/pending` is empty, and `runs/signoff.csv` holds the
+figures of `signoff-13`. The hand-off views were rebuilt from this layout
+by `make -f flow/views.mk views LAYOUT=6_ecoclk` and passed `check-views`
+(24 checks).
 
-**The RTL of `298d059` is signed off on the layout of run `route-11`.** That layout
-is one `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean
-checkout with an empty build folder on commit `0d8c1fa` (the flow of
-`901a9ce`; the commit after it changes only records), 5 h 24 min in one
-invocation of make, which exited 0. Its sign-off run, `signoff-11`,
-printed `SIGNOFF PASS mrp: 28 passed` (not applicable: lock, frozen,
-antenna, levels, faults, record), and every own check passed on the same
-layout (`runs/signoff.rst` section 10). It is the first `make signoff`
-from a clean checkout whose own verdict is `SIGNOFF PASS`.
-`signoff/pending` is empty, and `runs/signoff.csv` holds the figures of
-`signoff-11`.
-
-The margins that closed the last misses of `route-9` (`signoff-10`: setup
--4.1 ps and hold -7.0 ps at SS) were set from the losses measured from
-the global-route guides to the extracted layout (`runs/closure.rst`
-sections 17 and 18): 45 ps of setup margin kept through every hold
-session on the guides, and 40 ps of hold margin at SS on the guides.
+The ECO's list names instances of `route-12`'s clock tree. A `make
+signoff` from a clean checkout gives that layout again only where the
+placement repeats, and then fails on port skew as `signoff-12` did; `make
+signoff LAYOUT=6_ecoclk` adds the ECO stage and judges its layout. The
+ECO rounds `make eco` and `make eco2` were not needed here. They stay in
+the tree, outside `make signoff` and CI: `make eco` ran as a whole at
+`d3bbe53` (run `eco-4` on `route-3`), and its sessions by hand at
+`e659b2f` (run `eco-9`, whose fix session crashed), and `make eco2` at
+`1286591` (run `eco-5`).
 
 **Release 1.0** is commit `29d2644`, the flow of run `route-7` (signed
 off as `signoff-9`, `runs/signoff.rst` section 8), with its records in the
 commits after it. Its release run,
 `signoff run signoff/mrp.toml --release -j 8 -D layout=6_final --out build/signoff/mrp.release`,
-gave `SIGNOFF PASS mrp: 29 passed`. No release run and no `make views`
-has been made on the layout of `route-11`. The hand-off views of
-`route-7` were built by `make -f flow/views.mk views` (the file that
-`make views` includes) and passed `make -f flow/views.mk check-views`
-(24 checks); `doc/integration.rst` describes them.
+gave `SIGNOFF PASS mrp: 29 passed`. No release run has been made on the
+layout of `make ecoclk`; `doc/integration.rst` describes the hand-off
+views.
 
-**Open.** Nothing fails sign-off. Run `route-10` (the same `make
-signoff` of `901a9ce`) was ended with its machine before its verdict was
-read, and is not used. The ECO round (`make eco`) still routes the whole
-block again, and its fix session crashed with signal 11 in setup repair
-on `route-9`'s routed layout (`eco-9`, `runs/closure.rst` section 17);
-no ECO was needed on `route-11`.
+**Open.** Nothing fails sign-off. The port skew at SS passes by 1.7 ps,
+now set by the earliest port register (`u_out_link.desc_data[48]_reg`,
+48.3 ps ahead of the mean), which the ECO did not touch. The tree still
+builds the register cluster of `u_regs` and `u_clocks` at the end of a
+chain of 19 balancing buffers, and the flow's move of late port registers
+found no earlier net for `axil_phase_reg`; that is fixed on this layout by
+the ECO stage, not in the flow.
 
 These weaknesses are known and left:
 
-* The hold margin at FF is +1.1 ps on `route-11` (+1.8 ps on `route-7`,
-  +1.3 ps on `route-9`), on the same path. Its causes were read
-  (`runs/closure.rst` sections 15 and 17, `make hold-correlation`). The
-  final global route's share is repaired by the last hold sessions. The
-  extraction's share stands: up to 23.8 ps taken from the guides, most on
-  the `u_regs.done_pending_*` registers, against a 20 ps margin at FF
-  that was not raised. A top whose flat timing reads hold a few ps worse
-  than the block alone will see this path first.
+* Hold is thinnest at FF, +10.4 ps on the new core stage's capture of the
+  job's tag from the AXI4-Lite register (`u_regs.job_tag_register[11]` to
+  `u_regs.start_tag[11]`), and +12.4 ps to +12.6 ps at SS and TT on scan
+  inputs in the register cluster that the ECO moved earlier. The +1.1 ps
+  FF path of `route-11` on `u_regs.done_pending_error[0]` is no longer
+  the worst.
 * The placement step does not always repeat at a fixed thread count. Of
   the runs from the same inputs, `det-a`, `det-b` and `route-8` agree;
   `route-7` and `route-9` each differ from them, and from each other, in
   9 to 50 instances, mostly swapped inverters after the bank-input scan
   flip-flops, and the difference is already present after global
-  placement. The cause was not found. `route-11` gave the same setup
-  after placement (+10.3 ps) and the same area as those runs; its
-  placement was not compared instance by instance.
+  placement. The cause was not found.
+* The ECO round (`make eco`) routes the whole block again, and its fix
+  session crashed with signal 11 in setup repair on `route-9`'s routed
+  layout (`eco-9`, `runs/closure.rst` section 17).
 * A final step that keeps the hold sessions' guides instead of routing
   anew stopped on `RSZ-0074` in repair on the stored guides, and was not
   kept.
+* The bench checks that the first AW, W and AR handshake after an AXI
+  reset lands exactly at edge 9, which rests on the RTL's present delay
+  from valid to ready; the interface specification leaves that delay
+  free.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `make bench` on RTL `51d0831` (the same on `signoff-11`, RTL `298d059`; gatesim passed on both netlists there) | met |
-| Setup at SS with OCV, `func` | slack at least 0 | +25.7 ps at SS inside the block; +50.0 ps at SS on `axil_phase` | `signoff-11` on run `route-11`, commit `0d8c1fa` | met |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +1.1 ps at FF in both modes; +11.2 ps at SS (estimate: from an SRAM output, typical SRAM view); +21.5 ps at TT | `signoff-11` on run `route-11`, commit `0d8c1fa` | met (thin at FF) |
-| Slew | 320 ps data | no pin over at any corner, worst 272.3 ps at SS | `signoff-11` on run `route-11` | met |
-| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 38.9 ps clock slew at TT; port skew 21.0 ps on `clk` at SS | `signoff-11` on run `route-11` | met |
-| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-11` on run `route-11` | met |
-| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start (24 of 24 items) | `signoff-11` on run `route-11` | met |
-| SLVT share | at most 25% of cells | 0.72% (965 of 134,617 standard cells) | `make slvt-share` on run `route-11` | met |
-| Idle power | at most 15% of full-load cell power | 4.47% (1.163 mW idle, 26.002 mW on the workload, standard cells at TT) | `make idle-power` on run `route-11` | met |
-| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) | `signoff-11` on run `route-11` | met (estimate: SRAM power as stated) |
-| Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency` in `make signoff` of run `route-11`, RTL `298d059` | met |
-| Write latency, farthest bank | at most 4 cycles | at most 4 cycles on every bank | `make latency` in `make signoff` of run `route-11`, RTL `298d059` | met |
-| Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate` in `make signoff` of run `route-11`, RTL `298d059` | met |
-| Coverage | 90% of lines and branches | 99.297% of lines, 98.555% of branches | `signoff run --only coverage` on RTL `51d0831` (99.294% and 98.551% on `signoff-11`, RTL `298d059`) | met |
-| Utilization at placement | 52% | 52.12% with scan and taps (target 52% +- 2) | `signoff-11` on run `place-11` | met |
-| Aspect ratio | at most 1.3 | 1.220 (255 um x 209 um die), frozen | `signoff-11` on run `route-11` | met |
-| Cells | planned 50,000 | 95,014 after synthesis, 134,617 standard cells in the routed layout (88,286 with buffers aside) | `signoff-11` on run `route-11` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
+| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-13` (bench on RTL `51d0831`; gatesim passed on both netlists) | met |
+| Setup at SS with OCV, `func` | slack at least 0 | +15.4 ps at SS inside the block (a lane's `offer_bank` to a clock gate's enable); +62.4 ps at SS on `axil_phase` | `signoff-13` on `make ecoclk` of run `route-12` | met |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +10.4 ps at FF in both modes; +12.6 ps at SS; +12.4 ps at TT; no worst path on an SRAM pin. SRAM read data alone (estimates on the typical SRAM view): +92.2 ps at FF, +44.4 ps at SS, +75.0 ps at TT | `signoff-13`; SRAM paths by `make -f flow/views.mk sram-paths` on its extraction | met (SRAM figures estimates) |
+| Slew | 320 ps data | no pin over at any corner, worst 301.3 ps at SS | `signoff-13` on `make ecoclk` of run `route-12` | met |
+| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 47.5 ps clock slew at TT; port skew 48.3 ps on `clk` at SS (76.9 ps before the ECO, `signoff-12`) | `signoff-13` on `make ecoclk` of run `route-12`, commit `d65e4f7` | met (thin) |
+| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-13` on `make ecoclk` of run `route-12` | met |
+| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start (24 of 24 items) | `signoff-13` on `make ecoclk` of run `route-12` | met |
+| SLVT share | at most 25% of cells | 0.88% (1,221 of 139,121 standard cells) | `make slvt-share` on the layout of `make ecoclk` | met |
+| Idle power | at most 15% of full-load cell power | 5.28% (1.396 mW idle, 26.450 mW on the workload, standard cells at TT) | `make idle-power` on the layout of `make ecoclk` | met |
+| Static IR drop | at most 3% per rail | 1.59% (11.1 mV) | `signoff-13` on `make ecoclk` of run `route-12` | met (estimate: SRAM power as stated) |
+| Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency` in `make signoff` of run `route-12`, RTL `51d0831` | met |
+| Write latency, farthest bank | at most 4 cycles | at most 4 cycles on every bank | `make latency` in `make signoff` of run `route-12`, RTL `51d0831` | met |
+| Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate` in `make signoff` of run `route-12`, RTL `51d0831` | met |
+| Coverage | 90% of lines and branches | 99.297% of lines, 98.555% of branches | `signoff-13`, RTL `51d0831` | met |
+| Utilization at placement | 52% | 52.17% with scan and taps (target 52% +- 2) | `signoff-13` on run `place-12` | met |
+| Aspect ratio | at most 1.3 | 1.220 (255 um x 209 um die), frozen | `signoff-13` on `make ecoclk` of run `route-12` | met |
+| Cells | planned 50,000 | 95,123 after synthesis, 139,121 standard cells in the routed layout (88,486 with buffers aside) | `signoff-13` on `make ecoclk` of run `route-12` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
 
 ## Building and testing
 
@@ -144,6 +153,7 @@ floorplan check. The stages can also be run one at a time:
 | `make route` | `build/mrp/5_2_route.odb`: detailed routing, then fill |
 | `make final` | `build/mrp/6_final.odb`, `.def`, `.v`: the routed database with instances renamed apart from nets; `make build/mrp/6_final.gds` streams its GDS |
 | `make eco` | `build/mrp/6_eco.odb`, `.def`, `.v` and `6_eco.gds`: the ECO round on the sign-off extraction of `6_final` in sessions of one mode at one corner (a fix session in `func` at SS: detoured clock leaves split, port registers lifted from behind split buffers, stronger drivers on nets over the slew limit, setup; then hold in `func` and `shift` at FF and SS), then the whole block routed again on the round's placement, globally and in detail, and fill; judged with `LAYOUT=6_eco` |
+| `make ecoclk` | `build/mrp/6_ecoclk.odb`, `.def`, `.v` and `6_ecoclk.gds`: the clock buffers listed in `flow/eco_clock_vt.txt` given their SLVT cells on the routed layout, with no cell or wire moved, so the sign-off extraction of `6_final` holds; judged with `LAYOUT=6_ecoclk` |
 | `make eco2` | `build/mrp/6_eco2.odb` and `6_eco2.gds`: a second ECO round on `6_eco` with its sign-off extraction, which keeps the untouched clock nets on their guides when it routes the block again, finds detoured clock leaves by their summed guide length too and takes port registers through any cells; judged with `LAYOUT=6_eco2` |
 | `make signoff` | everything to the GDS of `6_final` (or of `LAYOUT`), then `signoff run signoff/mrp.toml` on it and the own checks |
 | `make own-checks` | `latency`, `reset-xstate`, `scan-flush`, `slvt-share`, `outline-check` and `idle-power` |
@@ -153,6 +163,7 @@ floorplan check. The stages can also be run one at a time:
 | `make views` | the hand-off views of the routed layout in `build/mrp/views/` (after `make signoff`, whose parasitics they use), see `doc/integration.rst` |
 | `make check-views` | every view against the database it came from |
 | `make mean-arrivals` | the clock arrival at the port budgets' reference registers at each corner, on the sign-off parasitics |
+| `make sram-paths` | the worst setup and hold paths from the SRAM outputs and to their data inputs at each corner in each mode, on the sign-off extraction; the macros have a typical view only, so these figures are estimates |
 | `make hold-correlation` | FF hold slack of every endpoint on the hold sessions' guides, on the final global route's guides and on the routed layout's sign-off extraction, side by side (`runs/closure.rst` section 15); it stops on a line of a report that it cannot read |
 
 A stage reruns when the content of its inputs changes, not their dates, so a
@@ -162,7 +173,7 @@ sets the thread count of every OpenROAD stage; the own checks use 4.
 The own checks are described with their results in `runs/own-checks.rst`.
 Each was seen to fail once on a bad input. `make signoff` on a clean checkout
 takes the sum of the stage times in `runs/runs.rst` and the sign-off run.
-Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Run `route-7` with `signoff-8`, one `make signoff THREADS=12` from an empty build folder, took 4 h 35 min in all (detailed routing 7,732 s, 46.4 GB at the peak; `runs/closure.rst` section 14). Run `route-8`, the same on `a1b8b69`, reached its final global route after 1 h 39 min of stages and was stopped there 64 min later (`runs/closure.rst` section 16). Run `route-9` with `signoff-10`, one `make signoff THREADS=12` from an empty build folder on `e659b2f`, took 4 h 6 min in all (detailed routing 7,014 s, 46.5 GB at the peak; `runs/closure.rst` section 17). Run `route-11` with `signoff-11`, one `make signoff THREADS=12` from an empty build folder on `0d8c1fa`, took 5 h 24 min in all on a machine that runs the stages about 1.5 times slower than the one of the runs before it (detailed routing and fill 8,588 s, 46.0 GB at the peak; the sign-off run about 27 min; `runs/closure.rst` section 18). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
+Run `route-5` with `signoff-6`, one timed `make signoff THREADS=12` from an empty build folder, took 4 h 22 min in all (detailed routing 7,078 s, 45.8 GB at the peak; stage times in `runs/closure.rst` section 12). Run `route-6` with `signoff-7` took 23 min to the tree and 3 h 44 min from the tree on (detailed routing 6,405 s, 46.0 GB at the peak; `runs/closure.rst` section 13). Run `route-7` with `signoff-8`, one `make signoff THREADS=12` from an empty build folder, took 4 h 35 min in all (detailed routing 7,732 s, 46.4 GB at the peak; `runs/closure.rst` section 14). Run `route-8`, the same on `a1b8b69`, reached its final global route after 1 h 39 min of stages and was stopped there 64 min later (`runs/closure.rst` section 16). Run `route-9` with `signoff-10`, one `make signoff THREADS=12` from an empty build folder on `e659b2f`, took 4 h 6 min in all (detailed routing 7,014 s, 46.5 GB at the peak; `runs/closure.rst` section 17). Run `route-11` with `signoff-11`, one `make signoff THREADS=12` from an empty build folder on `0d8c1fa`, took 5 h 24 min in all on a machine that runs the stages about 1.5 times slower than the one of the runs before it (detailed routing and fill 8,588 s, 46.0 GB at the peak; the sign-off run about 27 min; `runs/closure.rst` section 18). Run `route-12` with `signoff-12`, `make grt` and then `make signoff THREADS=12` from an empty build folder on `48abde2`, took 1 h 47 min to the final global route and 2 h 42 min from there, on a machine a little slower than that of `route-9` (detailed routing and fill 7,266 s, 46.5 GB at the peak; the sign-off run 27 min; `runs/closure.rst` section 19). Measured earlier for runs `place-5` to `signoff-5` at 12 threads: 2 minutes for
 synthesis, 19 for placement, 10 for the tree and its hold repair, 11 for the
 clock and hold repairs before global routing, 40 for the first global route
 and its repairs, 4 for the second hold sessions, 17 for the final global

@@ -1208,6 +1208,16 @@ module mrp_tb;
     axi_busy     = 1'b0;
   endtask
 
+  // Master outputs idle and the port free
+  task automatic axi_release();
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_bready  = 1'b0;
+    axil_rready  = 1'b0;
+    axi_busy     = 1'b0;
+  endtask
+
   // A read and a write of one register offered on the same axi_clk edge
   task automatic axi_read_write_same_edge(input logic [7:0] address, input logic [31:0] old_value,
                                           input logic [31:0] new_value, input int read_delay,
@@ -1262,12 +1272,7 @@ module mrp_tb;
         axil_wvalid  = 1'b0;
       end
     end
-    axil_awvalid = 1'b0;
-    axil_wvalid  = 1'b0;
-    axil_arvalid = 1'b0;
-    axil_bready  = 1'b0;
-    axil_rready  = 1'b0;
-    axi_busy     = 1'b0;
+    axi_release();
     if (!(response_done && data_done)) begin
       fail("read and write on one edge timed out");
       return;
@@ -1557,12 +1562,7 @@ module mrp_tb;
         axil_arvalid = 1'b0;
       end
     end
-    axil_awvalid = 1'b0;
-    axil_wvalid  = 1'b0;
-    axil_arvalid = 1'b0;
-    axil_bready  = 1'b0;
-    axil_rready  = 1'b0;
-    axi_busy     = 1'b0;
+    axi_release();
     if (!done) fail($sformatf("timed access to %h did not complete", address));
   endtask
 
@@ -1632,12 +1632,7 @@ module mrp_tb;
       if (read_done) axil_arvalid = 1'b0;
     end
 
-    axil_awvalid = 1'b0;
-    axil_wvalid  = 1'b0;
-    axil_arvalid = 1'b0;
-    axil_bready  = 1'b0;
-    axil_rready  = 1'b0;
-    axi_busy     = 1'b0;
+    axi_release();
     if (!changed) fail($sformatf("rst_core_n never set to %b: START and STATUS readies did not meet", level));
     if (!(response_done && data_done)) fail("START and STATUS around a core reset edge did not complete");
   endtask

@@ -279,10 +279,10 @@ Bits   Field
 =====  ========================================================================
 
 A read accepted at a later edge than a START sees that job in bits 0 and 4:3.
-With no later job, a read accepted 12 ``clk`` cycles or more after the last
-beat of a job's pass 2 has transferred reads bit 0 as 0, and one accepted 4
-``clk`` cycles or more after its completion descriptor has transferred reads
-bit 1 as 0.
+With no later job, a read accepted 4 ``clk`` cycles or more after a job's
+completion descriptor has transferred reads bit 1 as 0, and reads bit 0 as 0
+once 12 ``clk`` cycles or more have also passed since the last beat of its
+pass 2.
 
 The fields of ERROR and LAST_TAG are listed below. A bit of ERROR is cleared by
 writing 1 to it with its byte strobe set.
@@ -330,7 +330,8 @@ edge at which AR transfers, so when a read and a write to one register transfer
 on the same edge, the read returns the old value. A START is judged, and enters
 the job queue, at the second ``clk`` edge after its transfer. Outside an
 AXI4-Lite reset that is the ``axi_clk`` edge that loads its write response, so
-OKAY on a START always means that the job is queued.
+OKAY on a START always means that the job is queued. A read of ERROR accepted at
+a later edge than a refused START's transfer sees bit 2.
 
 5.2 Responses
 -------------

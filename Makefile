@@ -66,9 +66,10 @@ eco: $(BUILD_DIR)/6_eco.gds
 ecoclk: $(BUILD_DIR)/6_ecoclk.gds
 eco2: $(BUILD_DIR)/6_eco2.gds
 
-# The layout that sign-off and the own checks judge: the routed one, or the
-# ECO round's with LAYOUT=6_eco
-LAYOUT ?= 6_final
+# The layout that sign-off and the own checks judge: the routed one after
+# the clock ECO, or the routed one alone with LAYOUT=6_final, or the ECO
+# round's with LAYOUT=6_eco
+LAYOUT ?= 6_ecoclk
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth.sha
 	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
@@ -166,12 +167,46 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1)_1.odb $(STAMPS)/$(1).sha
 	  ECO_ROUTE_INPUT=$(1)_1 ECO_ROUTE_OUTPUT=$(1) $(4) $(OPENROAD) flow/eco_route.tcl)
 endef
 
-# A clock ECO on the routed layout without routing: the clock buffers listed
-# in flow/eco_clock_vt.txt take their SLVT cells, which keep footprint and
-# pins, so the sign-off extraction of 6_final still holds. Judged with
-# LAYOUT=6_ecoclk.
-$(BUILD_DIR)/6_ecoclk.odb: $(BUILD_DIR)/6_final.odb flow/eco_clock_vt.tcl flow/eco_clock_vt.txt
-	$(call stage,6_ecoclk,ECO_INPUT=6_final ECO_OUTPUT=6_ecoclk ECO_BUFFERS=flow/eco_clock_vt.txt $(OPENROAD) flow/eco_clock_vt.tcl)
+# The clock ECO on the routed layout, without routing: the layout is
+# extracted, flow/eco_clock_select.tcl chooses at SS the clock cells whose
+# other threshold flavour brings the port registers within the target of
+# their clock's mean latency, and the list is timed at TT and FF. A cell
+# that takes hold or setup below its floor there goes on the avoid list,
+# and the choice is made again without it, up to three times. The cells
+# then take their flavours; they keep footprint and pins, so no wire
+# changes. Each session's log ends with its result.
+ECO_SKEW_TARGET_PS ?= 40
+ECO_HOLD_FLOOR_PS  ?= 10
+ECO_SETUP_FLOOR_PS ?= 5
+ECO_CLOCK_LIST     := $(BUILD_DIR)/eco_clock_vt.txt
+ECO_CLOCK_AVOID    := $(BUILD_DIR)/eco_clock_avoid.txt
+ECO_SELECT := ECO_INPUT=6_final ECO_SPEF=$(BUILD_DIR)/6_final.spef ECO_SELECT_LIST=$(ECO_CLOCK_LIST) \
+              ECO_AVOID_LIST=$(ECO_CLOCK_AVOID) ECO_SKEW_TARGET_PS=$(ECO_SKEW_TARGET_PS) \
+              ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) ECO_SETUP_FLOOR_PS=$(ECO_SETUP_FLOOR_PS)
+
+$(eval $(call content_stamp,6_ecoclk,END,flow/extract.tcl flow/eco_clock_select.tcl flow/eco_clock_vt.tcl flow/clock_taps.tcl flow/channels.tcl flow/handoff_libraries.tcl constraints/mrp_func.sdc $(VIEWS)))
+
+$(BUILD_DIR)/6_ecoclk.odb: $(BUILD_DIR)/6_final.odb $(STAMPS)/6_ecoclk.sha
+	$(call stage,6_ecoclk_extract,EXTRACT_INPUT=6_final EXTRACT_SPEF=$(BUILD_DIR)/6_final.spef $(OPENROAD) flow/extract.tcl)
+	@rm -f $(ECO_CLOCK_LIST) $(ECO_CLOCK_AVOID); touch $(ECO_CLOCK_AVOID); \
+	for attempt in 1 2 3; do \
+	  for session in select_SS time_TT time_FF; do \
+	    corner=$${session#*_}; apply=$$([ $${session%_*} = select ] && echo 1 || echo 0); \
+	    name=6_ecoclk_$${session}_$$attempt; start=$$(date +%s); \
+	    $(ECO_SELECT) ECO_CORNER=$$corner ECO_SELECT_APPLY=$$apply $(OPENROAD) flow/eco_clock_select.tcl \
+	      > $(LOGS)/$$name.log 2>&1; status=$$?; \
+	    echo "$$name: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; \
+	    if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$$name.log; exit $$status; fi; \
+	    grep -h "^ECO clock\|^Avoid" $(LOGS)/$$name.log; \
+	  done; \
+	  if ! grep -q "^Avoid" $(LOGS)/6_ecoclk_time_TT_$$attempt.log $(LOGS)/6_ecoclk_time_FF_$$attempt.log; then \
+	    break; \
+	  fi; \
+	  if [ $$attempt = 3 ]; then \
+	    echo "6_ecoclk: the list still breaks a slack floor after three choices"; exit 1; \
+	  fi; \
+	done
+	$(call stage,6_ecoclk,ECO_INPUT=6_final ECO_OUTPUT=6_ecoclk ECO_BUFFERS=$(ECO_CLOCK_LIST) $(OPENROAD) flow/eco_clock_vt.tcl)
 
 $(eval $(call eco_round,6_eco,6_final,build/signoff/mrp.eco-spef,))
 $(eval $(call eco_round,6_eco2,6_eco,build/signoff/mrp.eco2-spef,ECO_KEEP_CLOCK_GUIDES=1 ECO_WIDE_PORT_LIFT=1 ECO_WIRE_DETOUR=1 ECO_PORT_SKEW_LIMIT_PS=15))
@@ -268,7 +303,7 @@ own-checks: latency reset-xstate scan-flush slvt-share outline-check idle-power
 # ----------------------------------------------------------------------------
 
 # Every result from the sources to GDS, the whole sign-off run and the own
-# checks, on the routed layout or, with LAYOUT=6_eco, on the ECO round's.
+# checks, on the layout after the clock ECO or on the one that LAYOUT names.
 # The own checks run even when sign-off reports misses, and the target fails
 # if any of them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv with
 # the figures of this run.

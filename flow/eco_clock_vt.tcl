@@ -1,12 +1,13 @@
 # ============================================================================
-# eco_clock_vt.tcl  Clock buffers ahead of late port registers to SLVT
+# eco_clock_vt.tcl  Clock cells of the clock ECO to their chosen flavours
 # ============================================================================
 #
-# Each listed clock buffer takes the SLVT cell of the same function and
-# drive. The cells share their footprint and pins across threshold flavours,
-# so no cell moves and no wire changes, and the layout's sign-off extraction
-# still holds. ECO_INPUT and ECO_OUTPUT name the layouts, ECO_BUFFERS the
-# file that lists the instances.
+# Each listed clock cell takes the cell of the same function and drive in
+# the threshold flavour that the list gives (R, L or SL; SL where the line
+# names none). The cells share their footprint and pins across flavours, so
+# no cell moves and no wire changes, and the layout's extraction still
+# holds. ECO_INPUT and ECO_OUTPUT name the layouts, ECO_BUFFERS the list,
+# which flow/eco_clock_select.tcl writes.
 
 source flow/views.tcl
 
@@ -14,33 +15,37 @@ read_db $build_dir/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
 
 set handle [open $::env(ECO_BUFFERS)]
-set names {}
+set items {}
 foreach line [split [read $handle] "\n"] {
   set line [string trim $line]
   if {$line ne "" && ![string match "#*" $line]} {
-    lappend names $line
+    lappend items $line
   }
 }
 close $handle
 
 # Swap
-foreach name $names {
+foreach item $items {
+  lassign [regexp -all -inline {\S+} $item] name flavour
+  if {$flavour eq ""} {
+    set flavour SL
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "no instance $name in $::env(ECO_INPUT)"
   }
   set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast]} {
-    error "$name is a $master, not an RVT or LVT cell"
+  if {$flavour ni {R L SL} || ![regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$flavour" other]} {
+    error "$name: no $flavour flavour of $master"
   }
-  set new [[ord::get_db] findMaster $fast]
+  set new [[ord::get_db] findMaster $other]
   if {$new eq "NULL"} {
-    error "no master $fast for $name"
+    error "no master $other for $name"
   }
   $inst swapMaster $new
-  puts "Swapped $name: $master -> $fast"
+  puts "Swapped $name: $master -> $other"
 }
-puts "Clock buffers swapped: [llength $names]"
+puts "Clock cells swapped: [llength $items]"
 
 write_db  $build_dir/$::env(ECO_OUTPUT).odb
 write_def $build_dir/$::env(ECO_OUTPUT).def

@@ -38,3 +38,22 @@ proc corner_libraries {corner folder} {
   }
   return [concat $libraries $macro_libs]
 }
+
+# A timing session of one corner on a routed layout and its extraction, in
+# mode func: the corner's libraries (written to a folder named by tag), the
+# layout, the extraction (which must fit the layout) and the constraints
+proc read_corner_session {corner layout spef tag} {
+  global build_dir
+  set folder $build_dir/views_work/liberty_${tag}_$corner
+  define_corners $corner
+  foreach library [corner_libraries $corner $folder] {
+    read_liberty -corner $corner $library
+  }
+  read_db $layout
+  set messages [capture {read_spef -corner $corner $spef}]
+  if {[regexp -line {^\[WARNING.*$} $messages line]} {
+    error "$spef does not fit $layout: $line"
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/mrp_func.sdc
+}

@@ -4,7 +4,7 @@
 
 THREADS   ?= 4
 BUILD_DIR ?= build/mrp
-LAYOUT    ?= 6_final
+LAYOUT    ?= 6_ecoclk
 
 VIEWS_DIR    := $(BUILD_DIR)/views
 HANDOFF_DB   := $(BUILD_DIR)/$(LAYOUT).odb

@@ -18,19 +18,7 @@ source flow/handoff_libraries.tcl
 source flow/clock_taps.tcl
 
 set corner $::env(MEAN_CORNER)
-set work_dir $build_dir/views_work
-file mkdir $work_dir
-define_corners $corner
-foreach library [corner_libraries $corner $work_dir/liberty_mean_$corner] {
-  read_liberty -corner $corner $library
-}
-read_db $::env(MEAN_DB)
-set messages [capture {read_spef -corner $corner $::env(MEAN_SPEF)}]
-if {[regexp -line {^\[WARNING.*$} $messages line]} {
-  error "$::env(MEAN_SPEF) does not fit $::env(MEAN_DB): $line"
-}
-set ::clock_tree_built 1
-read_sdc constraints/mrp_func.sdc
+read_corner_session $corner $::env(MEAN_DB) $::env(MEAN_SPEF) mean
 
 foreach {clock budget} {clk core_arrival axi_clk axi_arrival} {
   set arguments [set $budget]

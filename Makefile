@@ -174,9 +174,11 @@ endef
 # that takes hold or setup below its floor there goes on the avoid list,
 # and the choice is made again without it, up to three times. The cells
 # then take their flavours; they keep footprint and pins, so no wire
-# changes. Each session's log ends with its result.
+# changes. Each session's log ends with its result. The floors are 5 ps,
+# or the layout's own slack where that is lower: route-12 had 10.4 ps of
+# hold at FF, and a floor of 10 ps left the ECO 0.4 ps there (run eco-13).
 ECO_SKEW_TARGET_PS ?= 40
-ECO_HOLD_FLOOR_PS  ?= 10
+ECO_HOLD_FLOOR_PS  ?= 5
 ECO_SETUP_FLOOR_PS ?= 5
 ECO_CLOCK_LIST     := $(BUILD_DIR)/eco_clock_vt.txt
 ECO_CLOCK_AVOID    := $(BUILD_DIR)/eco_clock_avoid.txt

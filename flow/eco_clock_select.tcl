@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_clock_select.tcl  Clock buffers for the clock ECO, chosen on the layout
+# eco_clock_select.tcl  Clock cells for the clock ECO, chosen on the layout
 # ============================================================================
 #
 # Sign-off holds every register on a port path within 5% of the period of
@@ -8,12 +8,12 @@
 # balancing chain. This session reads the routed layout with its extraction
 # at one corner and, while a port register lies more than ECO_SKEW_TARGET_PS
 # from the mean, tries each clock cell on that register's clock path in
-# another threshold flavour of the same function and drive (SLVT to make a
-# late register earlier; LVT or RVT to make an early one later). The cells
-# share footprint and pins across flavours, so no cell moves and no wire
-# changes. The trial that leaves the smallest largest distance, with hold
-# and setup slack above their floors at this corner, is kept; the session
-# stops when no trial improves. Latencies are those of the port budgets'
+# another threshold flavour of the same function and drive (a faster one,
+# LVT or SLVT, for a late register; a slower one, LVT or RVT, for an early
+# one). The cells share footprint and pins across flavours, so no cell
+# moves and no wire changes. The trial that leaves the smallest largest
+# distance, with hold and setup slack above their floors at this corner, is
+# kept; the session stops at the target or when no trial improves. Latencies are those of the port budgets'
 # helper (midway between early and late, clock gates and macros left out).
 #
 #   ECO_INPUT          routed layout (name in the build folder)

@@ -14,13 +14,13 @@ straps over the whole block. The ports and registers are specified in the
 interface specification, and the function in the block specification.
 
 The pin plan (section 3) holds from run ``place-4`` on. The power, IR drop
-and open items are those of the sign-off run ``signoff-13`` on the layout
-of the clock ECO ``make ecoclk`` on run ``route-12``, which gave SIGNOFF
-PASS for ``mrp``. The views, the clock-tree arcs and mean clock arrivals of
-section 4, the chain lengths of section 6 and the port arc table of section
-7 are those of that layout (``make -f flow/views.mk views LAYOUT=6_ecoclk``,
-``check-views`` with 24 checks passed, and ``mean-arrivals``, on the
-sign-off parasitics of ``signoff-13``).
+and open items are those of the sign-off run ``signoff-14`` on the layout
+of the clock ECO stage (run ``eco-14``) on run ``route-12``, which gave
+SIGNOFF PASS for ``mrp``. The views, the clock-tree arcs and mean clock
+arrivals of section 4, the chain lengths of section 6 and the port arc
+table of section 7 are those of that layout (``make -f flow/views.mk
+views``, ``check-views`` with 24 checks passed, and ``mean-arrivals``, on
+the sign-off parasitics of ``signoff-14``).
 Figures that rest on the typical-only SRAM models (``fakeram_256x64`` and
 ``fakeram7_128x64``) are estimates and are marked so.
 
@@ -192,18 +192,18 @@ Clock         Period   Mode       Source
 
 The block's clock tree starts at the ``clk`` pin. The port budgets count from
 the register nearest the mean clock arrival of each clock. On the routed layout
-of ``route-12`` with ``make ecoclk`` (``make -f flow/views.mk mean-arrivals``)
-that register's arrival is 610.8 ps at SS, 442.6 ps at TT and 349.9 ps at FF
-for ``clk``, and 604.4, 440.1 and 349.5 ps for ``axi_clk``. The timing models
+of ``route-12`` after the clock ECO (``make -f flow/views.mk mean-arrivals``)
+that register's arrival is 612.4 ps at SS, 444.4 ps at TT and 351.1 ps at FF
+for ``clk``, and 604.6, 440.2 and 349.6 ps for ``axi_clk``. The timing models
 give the tree's spread as clock-tree path arcs of the ``clk`` pin, listed below
-(run ``route-12`` with ``make ecoclk``, sign-off parasitics), and the top's
+(run ``route-12`` after the clock ECO, sign-off parasitics), and the top's
 tree must allow for them.
 
 ======================  =======  =======  =======
 Arc of ``clk`` (ps)     SS       TT       FF
 ======================  =======  =======  =======
 Minimum, rise and fall  373-399  280-293  227-234
-Maximum, rise and fall  585-628  437-456  352-364
+Maximum, rise and fall  585-636  437-457  352-364
 ======================  =======  =======  =======
 
 4.2 AXI4-Lite clock and phase
@@ -312,8 +312,8 @@ All but clock, ``scan_en``, resets  ``scan_clk``  2.0 ns    Mode ``shift``
 ==================================  ============  ========  =======================================
 
 The timing models' arcs at the ports are listed below in ps, without derates
-or uncertainty (views of run ``route-12`` with ``make ecoclk``, sign-off
-parasitics of ``signoff-13``), as printed by ``python3 scripts/port_arcs.py`` from the models that ``make views``
+or uncertainty (views of run ``route-12`` after the clock ECO, sign-off
+parasitics of ``signoff-14``), as printed by ``python3 scripts/port_arcs.py`` from the models that ``make views``
 writes. Each range runs over the ports of the row and takes the worse of
 rise and fall. Setup and hold are counted from the ``clk`` edge at the
 block's pin, and clock-to-output is given at a load of 5 fF.
@@ -324,16 +324,16 @@ Ports                           Arc           SS          TT          FF
 ``in_*`` inputs                 Setup         -292..-216  -234..-192  -196..-173
 ``in_*`` inputs                 Hold          273..340    223..265    200..224
 ``in_ready``                    Clock to out  690         508         404
-``out_ready``                   Setup, hold   -140, 336   -115, 265   -98, 227
-``out_*`` outputs               Clock to out  608..663    449..492    357..394
-``desc_ready``                  Setup, hold   -93, 311    -87, 252    -81, 218
-``desc_*`` outputs              Clock to out  600..809    441..582    350..451
+``out_ready``                   Setup, hold   -150, 336   -121, 264   -102, 227
+``out_*`` outputs               Clock to out  619..661    455..491    361..394
+``desc_ready``                  Setup, hold   -103, 322   -93, 259    -85, 222
+``desc_*`` outputs              Clock to out  611..820    447..588    354..455
 ``axil_*`` inputs               Setup         -289..-266  -239..-221  -206..-193
 ``axil_*`` inputs               Hold          323..351    255..273    222..231
 ``axil_*`` outputs              Clock to out  628..664    464..487    371..387
-``axil_phase``                  Clock to out  606         465         387
-``rst_core_n``, ``rst_axil_n``  Setup         -497..-382  -386..-303  -323..-258
-``scan_out``                    Clock to out  667..862    491..631    389..498
+``axil_phase``                  Clock to out  620         472         390
+``rst_core_n``, ``rst_axil_n``  Setup         -511..-396  -392..-310  -327..-262
+``scan_out``                    Clock to out  667..853    491..627    389..495
 ==============================  ============  ==========  ==========  ==========
 
 The 13 AXI4-Lite inputs that the register map ignores (the two low address
@@ -359,12 +359,12 @@ Inside the block the M9 straps feed an M8 and M7 mesh, M5 and M6 straps over
 the band and the banks, and the M1 and M2 rails. The top must join every
 strap on M9, with straps that overlap them at the same x and width.
 
-The static IR drop of ``signoff-13`` was 1.59% (11.1 mV), from the block's
+The static IR drop of ``signoff-14`` was 1.59% (11.1 mV), from the block's
 M9 straps to the cell and macro pins, with each ``fakeram_256x64`` at 4 mW
 and the ``fakeram7_128x64`` at 2 mW (an estimate). The drops of the levels
 add, so the top's grid must keep its own drop to the block's straps within
 the remaining 1.41% of the 3% limit on each rail. The block's power on the
-sustained workload at TT was 125.7 mW in ``signoff-13``, most of it the
+sustained workload at TT was 125.7 mW in ``signoff-14``, most of it the
 SRAMs' stated figures (an estimate).
 
 9 Routing layers and keep-outs
@@ -381,12 +381,12 @@ placed inside the outline.
 10 Open items
 =============
 
-No sign-off item is open: ``signoff-13`` on the layout from which the
+No sign-off item is open: ``signoff-14`` on the layout from which the
 views were built passed every item, and ``signoff/pending`` is empty. The
-smallest margins are setup +15.4 ps at SS inside the block, +62.4 ps at SS
-on ``axil_phase``, hold +10.4 ps at FF (``u_regs.job_tag_register[11]_reg``
-to ``u_regs.start_tag[11]_reg``) and +12.4 ps at TT, and port skew 48.3 ps
-on ``clk`` at SS against the 50 ps limit. A top whose flat timing reads
+smallest margins are setup +18.7 ps at SS inside the block, +56.4 ps at SS
+on ``axil_phase``, hold +9.3 ps at FF (``u_sorter.load_record[4][2]_reg``
+to the scan input of ``u_sorter.load_record[10][29]_reg``) and +15.5 ps at
+TT, and port skew 39.0 ps on ``clk`` at SS against the 50 ps limit. A top whose flat timing reads
 hold a few ps worse than the block alone will see those paths first.
 
 The views have these limits of their own. No timing model of mode ``shift``

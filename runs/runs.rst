@@ -95,6 +95,11 @@ its sign-off run, which failed on port skew alone. Run ``eco-12`` timed
 sets of clock buffers with SLVT cells on that layout and its extraction,
 and its figures are those of the kept set. ``signoff-13`` judges the
 layout of ``make ecoclk`` (commit ``d65e4f7``) on ``route-12``.
+Runs ``eco-13`` and ``eco-14`` (``closure.rst`` section 20) are the clock
+ECO stage that chooses its own list, on the layout of ``route-12`` with
+hold floors of 10 ps and 5 ps; their slack and hold are the flow's timer at
+SS and FF on the last list timed. ``signoff-14`` judges the layout of
+``eco-14``.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -184,4 +189,7 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``signoff-12``         48abde2     sign-off   +15.4     0         +10.4  n/a       n/a      n/a       ``signoff.rst``
 ``eco-12``             see record  reading    +15.5     n/a       +10.4  n/a       n/a      n/a       ``closure.rst``
 ``signoff-13``         d65e4f7     sign-off   +15.4     0         +10.4  n/a       n/a      n/a       ``signoff.rst``
+``eco-13``             5b9ba4c     ECO        +22.5     0         +9.7   n/a       n/a      n/a       ``closure.rst``
+``eco-14``             ead3b49     ECO        +18.7     0         +9.3   n/a       n/a      30,531    ``closure.rst``
+``signoff-14``         ead3b49     sign-off   +18.7     0         +9.3   n/a       n/a      n/a       ``signoff.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================

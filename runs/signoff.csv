@@ -9,11 +9,11 @@ mrp,core_area_um2,50895.6
 mrp,die_area_um2,53295
 mrp,excepted_endpoints,40
 mrp,exceptions,8
-mrp,hold_slack_ns,0.010429
+mrp,hold_slack_ns,0.00933
 mrp,max_delays_ns,1
 mrp,period_ns,1
-mrp,power_mw,125.656
-mrp,setup_slack_ns,0.015448
+mrp,power_mw,125.651
+mrp,setup_slack_ns,0.018702
 mrp,synth_cells,95123
 mrp,timed_endpoints,81308
 mrp,wire_length_um,912266

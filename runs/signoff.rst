@@ -832,3 +832,88 @@ FF      +92.2 ps      +22.7 ps      +708.7 ps     +692.5 ps
 The outputs are the macros' read data, and the setup figures are those
 of mode ``func``. No worst path of the block at any corner lies on an SRAM
 pin in this run.
+
+13 Run ``signoff-14``: the clock ECO's own list on ``route-12``
+----------------------------------------------------------------
+
+``signoff-14`` judges the layout of run ``eco-14``: the clock ECO stage of
+commit ``ead3b49``, which chose its own list of 15 clock cells on the
+layout of ``route-12`` (``runs/closure.rst`` section 20). It is ``make -o
+build/mrp/6_final.odb signoff THREADS=12 SIGNOFF_ARGS=--record`` in a
+clean checkout of ``ead3b49`` whose build folder held ``route-12``'s
+stages (``-o`` keeps ``make`` from rebuilding them, since the stage stamps
+there are of ``48abde2``). It ran ``signoff run signoff/mrp.toml -j 12 -D
+layout=6_ecoclk --record`` with signoff 1.6d, then the own checks.
+Verdict::
+
+  SIGNOFF PASS mrp: 28 passed; not applicable: lock, frozen, antenna,
+    levels, faults, record
+
+The worst timing items, with the tool's lines::
+
+  pass setup/func/SS: 0.018702 ns (at least 0),
+    u_engine.g_lane[2].u_lane.offer_bank[2]_reg/QN to _085070_/ENA
+  pass output_setup/func/SS: 0.056449 ns (at least 0),
+    u_clocks.axil_phase_reg/QN to axil_phase
+  pass hold/func/SS: 0.018987 ns (at least 0), u_regs.done_pending_reg/QN
+    to u_regs.done_pending_error[0]_reg/SI
+  pass hold/func/TT: 0.015496 ns (at least 0), engine_busy_q_reg/QN to
+    u_engine.u_sched.walker_count[11][3]_reg/SI
+  pass hold/func/FF: 0.00933 ns (at least 0),
+    u_sorter.load_record[4][2]_reg/QN to u_sorter.load_record[10][29]_reg/SI
+  pass output_hold/func/FF: 0.027973 ns (at least 0),
+    u_out_link.desc_data[56]_reg/QN to desc_data[56]
+  pass slew/func/SS: 0 pins over; worst u_clocks.u_front_gate.u_icg/SE
+    0.3013 ns (at most 0.32)
+
+and from the ``clocks`` group::
+
+  pass slew/func/TT: 47.455 ps (at most 60),
+    u_engine.u_xbar.grant_pointer[15][1]_reg/CLK; 0 of 19415 pins over
+  pass port_skew/func/SS/clk: 0.038978 ns (at most 0.05),
+    u_out_link.desc_data[48]_reg/CLK at 0.5331, mean 0.572; 0 of 462 port
+    registers over
+  pass port_skew/func/TT/clk: 0.037944 ns (at most 0.05),
+    u_clocks.axil_phase_reg/CLK at 0.4537, mean 0.4158; 0 of 462 port
+    registers over
+  pass port_skew/func/FF/clk: 0.03869 ns (at most 0.05),
+    u_clocks.axil_phase_reg/CLK at 0.3678, mean 0.3291; 0 of 462 port
+    registers over
+  pass port_skew/func/SS/axi_clk: 0.0057291 ns (at most 0.1),
+    u_regs.aw_index_in[3]_reg/CLK at 0.573, mean 0.5673; 0 of 80 port
+    registers over
+
+The figure ``port_skew_ns`` (40.2 ps) is that of ``scan_clk`` in mode
+``shift`` at SS, whose limit is 500 ps. Mode ``shift`` gives the same hold
+figures at each corner. ``gatesim`` (24 of 24), ``rtl`` (7 of 7),
+``equiv``, drc, lvs, routing and IR drop passed. Power on the workload at
+TT is 125.7 mW, the static IR drop 1.59% (11.1 mV, an estimate on the
+SRAMs' stated power), the wire length 912,266 um with 1,347,643 vias, and
+139,121 standard cells stand in the layout (18,674.5 um2). The run's last
+group, ``routing``, ended at 1,800 s. It renewed ``runs/signoff.csv``,
+which now holds these figures in place of those of ``signoff-13``.
+
+The own checks of the same ``make signoff`` passed: latency (every read at
+4 cycles, writes at most 4), four-state reset (4 runs), scan flush of all
+16 chains from two random starts, SLVT share 0.87% (1,217 of 139,121
+standard cells), outline, and idle power 5.27% (1.393 mW against
+26.445 mW of standard-cell power). ``make signoff`` took 2,691 s in all.
+The hand-off views were built from this layout by ``make -f
+flow/views.mk views`` and passed ``make -f flow/views.mk check-views``
+(24 checks).
+
+The worst paths on the SRAM macros, which have a typical view only, were
+read apart by ``make -f flow/views.mk sram-paths`` on this run's
+extraction. Each is an estimate. Both modes give the same hold. The slower
+leaf buffer of the list clocks part of the crossbar's ``bank_output``
+registers, so hold from the SRAM outputs at SS fell from +44.4 ps
+(``signoff-13``) to +34.5 ps.
+
+======  ============  ============  ============  ============
+Corner  Hold from     Hold to       Setup from    Setup to
+        outputs       inputs        outputs       inputs
+======  ============  ============  ============  ============
+SS      +34.5 ps      +88.8 ps      +657.1 ps     +470.2 ps
+TT      +72.2 ps      +47.7 ps      +690.6 ps     +611.5 ps
+FF      +91.0 ps      +22.7 ps      +706.8 ps     +691.9 ps
+======  ============  ============  ============  ============

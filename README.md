@@ -16,7 +16,7 @@ project's own Yosys and OpenROAD Tcl flow.
 The picture shows run `route-12` (see `runs/runs.rst` and `runs/closure.rst`
 section 19): the routed and filled layout of `make signoff` from a clean
 checkout with an empty build folder (commit `48abde2`, RTL `51d0831`), which
-the clock ECO `make ecoclk` changes in cell masters only, with
+the clock ECO stage changes in cell masters only, with
 buffer 0 as the north row of banks, buffer 1 as the south row, the bin queue
 above the south row, the band of logic between them, and the link pins
 spread over the west and east edges by the written pin plan.
@@ -34,61 +34,68 @@ transferred at edge 1, 2 or 3 of an AXI reset was dropped). The bench tests
 `status_busy` and `reset_axil_start` fail before that change and pass after
 it. The outline is 255.0 um x 209.0 um (53,295 um2).
 
-**The block is signed off on the layout of run `route-12` with the clock
-ECO `make ecoclk`.** Run `route-12` is `make grt THREADS=12` and then
-`make signoff THREADS=12 SIGNOFF_ARGS=--record`, from one clean checkout
-of `48abde2` (RTL `51d0831`, the flow of `901a9ce`) with an empty build
-folder. The checkout was brought forward to `9c42145` once detailed routing
-had started, a change of the bench, the documents and a report target only,
-and `make synth` of that commit writes the same netlist byte for byte. Its
-sign-off run, `signoff-12`, failed on port skew alone:
-`u_clocks.axil_phase_reg` was clocked 76.9 ps after the port registers'
-mean at SS (limit 50 ps), and the output link's `out_valid` and
-`desc_valid` registers 58 ps after it. The scripted ECO stage `make
-ecoclk` (commit `d65e4f7`) gives 18 clock buffers on the delay chains ahead
-of them their SLVT cells, which moves no cell and no wire. The sign-off run
-of that layout, `signoff-13`, printed `SIGNOFF PASS mrp: 28 passed` (not
-applicable: lock, frozen, antenna, levels, faults, record), and every own
-check passed (`runs/signoff.rst` sections 11 and 12, `runs/closure.rst`
-section 19). `signoff/pending` is empty, and `runs/signoff.csv` holds the
-figures of `signoff-13`. The hand-off views were rebuilt from this layout
-by `make -f flow/views.mk views LAYOUT=6_ecoclk` and passed `check-views`
-(24 checks).
+**The block is signed off on the layout of run `route-12` after the clock
+ECO stage of `make signoff`.** Run `route-12` is `make grt THREADS=12` and
+then `make signoff THREADS=12 SIGNOFF_ARGS=--record`, from one clean
+checkout of `48abde2` (RTL `51d0831`, the flow of `901a9ce`) with an empty
+build folder. The checkout was brought forward to `9c42145` once detailed
+routing had started, a change of the bench, the documents and a report
+target only, and `make synth` of that commit writes the same netlist byte
+for byte. Its sign-off run, `signoff-12`, failed on port skew alone:
+`u_clocks.axil_phase_reg` was clocked 76.9 ps after the mean of the
+registers of `clk` at SS (limit 50 ps), and the output link's `out_valid`
+and `desc_valid` registers 58 ps after it. From commit `5b9ba4c` on, `make
+signoff` runs a clock ECO stage on the routed layout and judges its result
+(`runs/closure.rst` section 20): it extracts the layout, chooses at SS the
+clock cells whose other threshold flavour brings every port register
+within 40 ps of its clock's mean, times that list at TT and FF, chooses
+again without any cell that takes hold or setup below 5 ps there, and
+swaps the cells' masters, which moves no cell and no wire. Run `eco-14`
+(commit `ead3b49`) is that stage on `route-12`'s layout: 15 clock cells,
+after one cell had been set aside for hold at FF. Its sign-off run,
+`signoff-14`, is `make -o build/mrp/6_final.odb signoff THREADS=12
+SIGNOFF_ARGS=--record` in a clean checkout of `ead3b49` over `route-12`'s
+build folder. It printed `SIGNOFF PASS mrp: 28 passed` (not applicable:
+lock, frozen, antenna, levels, faults, record), and every own check passed
+(`runs/signoff.rst` section 13). `signoff/pending` is empty, and
+`runs/signoff.csv` holds the figures of `signoff-14`. The hand-off views
+were rebuilt from this layout by `make -f flow/views.mk views` and passed
+`check-views` (24 checks).
 
-The ECO's list names instances of `route-12`'s clock tree. A `make
-signoff` from a clean checkout gives that layout again only where the
-placement repeats, and then fails on port skew as `signoff-12` did; `make
-signoff LAYOUT=6_ecoclk` adds the ECO stage and judges its layout. The
-ECO rounds `make eco` and `make eco2` were not needed here. They stay in
-the tree, outside `make signoff` and CI: `make eco` ran as a whole at
-`d3bbe53` (run `eco-4` on `route-3`), and its sessions by hand at
-`e659b2f` (run `eco-9`, whose fix session crashed), and `make eco2` at
-`1286591` (run `eco-5`).
+The earlier list of 18 buffers, read by hand for `route-12` (run `eco-12`,
+commit `d65e4f7`), also passed (`signoff-13`, port skew 48.3 ps at SS); the
+stage's own list leaves 39.0 ps. The ECO rounds `make eco` and `make eco2`
+were not needed here. They stay in the tree, outside `make signoff` and
+CI: `make eco` ran as a whole at `d3bbe53` (run `eco-4` on `route-3`), and
+its sessions by hand at `e659b2f` (run `eco-9`, whose fix session crashed),
+and `make eco2` at `1286591` (run `eco-5`).
 
 **Release 1.0** is commit `29d2644`, the flow of run `route-7` (signed
 off as `signoff-9`, `runs/signoff.rst` section 8), with its records in the
 commits after it. Its release run,
 `signoff run signoff/mrp.toml --release -j 8 -D layout=6_final --out build/signoff/mrp.release`,
 gave `SIGNOFF PASS mrp: 29 passed`. No release run has been made on the
-layout of `make ecoclk`; `doc/integration.rst` describes the hand-off
+layout of the clock ECO; `doc/integration.rst` describes the hand-off
 views.
 
-**Open.** Nothing fails sign-off. The port skew at SS passes by 1.7 ps,
-now set by the earliest port register (`u_out_link.desc_data[48]_reg`,
-48.3 ps ahead of the mean), which the ECO did not touch. The tree still
-builds the register cluster of `u_regs` and `u_clocks` at the end of a
-chain of 19 balancing buffers, and the flow's move of late port registers
-found no earlier net for `axil_phase_reg`; that is fixed on this layout by
-the ECO stage, not in the flow.
+**Open.** Nothing fails sign-off. The tree still builds the register
+cluster of `u_regs` and `u_clocks` at the end of a chain of 19 balancing
+buffers, and the flow's move of late port registers found no earlier net
+for `axil_phase_reg`; the clock ECO stage works round that cause on the
+routed layout and does not remove it. The stage's choice is not sure to
+succeed on another layout: where that layout's own hold is thin on the
+clock paths that it needs, each of its three choices can break a floor,
+and it then stops (run `eco-13`, with floors of 10 ps). No `make signoff`
+has run from an empty build folder with this stage in it; `eco-14` and
+`signoff-14` ran it on the kept stages of `route-12`.
 
 These weaknesses are known and left:
 
-* Hold is thinnest at FF, +10.4 ps on the new core stage's capture of the
-  job's tag from the AXI4-Lite register (`u_regs.job_tag_register[11]` to
-  `u_regs.start_tag[11]`), and +12.4 ps to +12.6 ps at SS and TT on scan
-  inputs in the register cluster that the ECO moved earlier. The +1.1 ps
-  FF path of `route-11` on `u_regs.done_pending_error[0]` is no longer
-  the worst.
+* Hold is thinnest at FF, +9.3 ps on a scan input of the sorter's records
+  (`u_sorter.load_record[4][2]` to `load_record[10][29]`), whose clock the
+  stage's slower leaf buffer moves; the new core stage's capture of the
+  job's tag from the AXI4-Lite register follows at +10.4 ps. SS and TT
+  have +19.0 ps and +15.5 ps.
 * The placement step does not always repeat at a fixed thread count. Of
   the runs from the same inputs, `det-a`, `det-b` and `route-8` agree;
   `route-7` and `route-9` each differ from them, and from each other, in
@@ -108,23 +115,23 @@ These weaknesses are known and left:
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-13` (bench on RTL `51d0831`; gatesim passed on both netlists) | met |
-| Setup at SS with OCV, `func` | slack at least 0 | +15.4 ps at SS inside the block (a lane's `offer_bank` to a clock gate's enable); +62.4 ps at SS on `axil_phase` | `signoff-13` on `make ecoclk` of run `route-12` | met |
-| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +10.4 ps at FF in both modes; +12.6 ps at SS; +12.4 ps at TT; no worst path on an SRAM pin. SRAM read data alone (estimates on the typical SRAM view): +92.2 ps at FF, +44.4 ps at SS, +75.0 ps at TT | `signoff-13`; SRAM paths by `make -f flow/views.mk sram-paths` on its extraction | met (SRAM figures estimates) |
-| Slew | 320 ps data | no pin over at any corner, worst 301.3 ps at SS | `signoff-13` on `make ecoclk` of run `route-12` | met |
-| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 47.5 ps clock slew at TT; port skew 48.3 ps on `clk` at SS (76.9 ps before the ECO, `signoff-12`) | `signoff-13` on `make ecoclk` of run `route-12`, commit `d65e4f7` | met (thin) |
-| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-13` on `make ecoclk` of run `route-12` | met |
-| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start (24 of 24 items) | `signoff-13` on `make ecoclk` of run `route-12` | met |
-| SLVT share | at most 25% of cells | 0.88% (1,221 of 139,121 standard cells) | `make slvt-share` on the layout of `make ecoclk` | met |
-| Idle power | at most 15% of full-load cell power | 5.28% (1.396 mW idle, 26.450 mW on the workload, standard cells at TT) | `make idle-power` on the layout of `make ecoclk` | met |
-| Static IR drop | at most 3% per rail | 1.59% (11.1 mV) | `signoff-13` on `make ecoclk` of run `route-12` | met (estimate: SRAM power as stated) |
-| Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency` in `make signoff` of run `route-12`, RTL `51d0831` | met |
-| Write latency, farthest bank | at most 4 cycles | at most 4 cycles on every bank | `make latency` in `make signoff` of run `route-12`, RTL `51d0831` | met |
-| Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate` in `make signoff` of run `route-12`, RTL `51d0831` | met |
-| Coverage | 90% of lines and branches | 99.297% of lines, 98.555% of branches | `signoff-13`, RTL `51d0831` | met |
-| Utilization at placement | 52% | 52.17% with scan and taps (target 52% +- 2) | `signoff-13` on run `place-12` | met |
-| Aspect ratio | at most 1.3 | 1.220 (255 um x 209 um die), frozen | `signoff-13` on `make ecoclk` of run `route-12` | met |
-| Cells | planned 50,000 | 95,123 after synthesis, 139,121 standard cells in the routed layout (88,486 with buffers aside) | `signoff-13` on `make ecoclk` of run `route-12` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
+| Job rate, uniform 2,048-primitive jobs | at most 6,000 cycles a job | 3,305 cycles a job | `signoff-14` (bench on RTL `51d0831`; gatesim passed on both netlists) | met |
+| Setup at SS with OCV, `func` | slack at least 0 | +18.7 ps at SS inside the block (a lane's `offer_bank` to a clock gate's enable); +56.4 ps at SS on `axil_phase` | `signoff-14` on the clock ECO of run `eco-14` on `route-12` | met |
+| Hold, `func` and `shift`, SS, TT and FF | slack at least 0 | +9.3 ps at FF in both modes; +19.0 ps at SS; +15.5 ps at TT; no worst path on an SRAM pin. SRAM read data alone (estimates on the typical SRAM view): +91.0 ps at FF, +34.5 ps at SS, +72.2 ps at TT | `signoff-14`; SRAM paths by `make -f flow/views.mk sram-paths` on its extraction | met (SRAM figures estimates) |
+| Slew | 320 ps data | no pin over at any corner, worst 301.3 ps at SS | `signoff-14` on the layout of `eco-14` | met |
+| Clock slew and port skew | 60 ps clock slew, 50 ps port skew | 47.5 ps clock slew at TT; port skew on `clk` 39.0 ps at SS, 37.9 ps at TT, 38.7 ps at FF (76.9 ps at SS before the clock ECO, `signoff-12`) | `signoff-14` on the layout of `eco-14`, commit `ead3b49` | met |
+| RTL against netlist | every register proved or tested | `rtl` passed (7 of 7 items) | `signoff-14` on the layout of `eco-14` | met |
+| Gate-level bench | every test passes on the synthesized and final netlists | every test passes on both netlists from every start (24 of 24 items) | `signoff-14` on the layout of `eco-14` | met |
+| SLVT share | at most 25% of cells | 0.87% (1,217 of 139,121 standard cells) | `make slvt-share` in the `make signoff` of `signoff-14` | met |
+| Idle power | at most 15% of full-load cell power | 5.27% (1.393 mW idle, 26.445 mW on the workload, standard cells at TT) | `make idle-power` in the `make signoff` of `signoff-14` | met |
+| Static IR drop | at most 3% per rail | 1.59% (11.1 mV) | `signoff-14` on the layout of `eco-14` | met (estimate: SRAM power as stated) |
+| Read latency, farthest bank | at most 5 cycles | 4 cycles on every bank, every read | `make latency` in the `make signoff` of `signoff-14`, RTL `51d0831` | met |
+| Write latency, farthest bank | at most 4 cycles | at most 4 cycles on every bank | `make latency` in the `make signoff` of `signoff-14`, RTL `51d0831` | met |
+| Control outputs after reset | none unknown | none unknown in 4 four-state runs | `make reset-xstate` in the `make signoff` of `signoff-14`, RTL `51d0831` | met |
+| Coverage | 90% of lines and branches | 99.297% of lines, 98.555% of branches | `signoff-14`, RTL `51d0831` | met |
+| Utilization at placement | 52% | 52.17% with scan and taps (target 52% +- 2) | `signoff-14` on run `place-12` | met |
+| Aspect ratio | at most 1.3 | 1.220 (255 um x 209 um die), frozen | `signoff-14` on the layout of `eco-14` | met |
+| Cells | planned 50,000 | 95,123 after synthesis, 139,121 standard cells in the routed layout (88,486 with buffers aside) | `signoff-14` on the layout of `eco-14` | planned size corrected to about 95,000, see `runs/first-synthesis.rst` |
 
 ## Building and testing
 
@@ -153,9 +160,9 @@ floorplan check. The stages can also be run one at a time:
 | `make route` | `build/mrp/5_2_route.odb`: detailed routing, then fill |
 | `make final` | `build/mrp/6_final.odb`, `.def`, `.v`: the routed database with instances renamed apart from nets; `make build/mrp/6_final.gds` streams its GDS |
 | `make eco` | `build/mrp/6_eco.odb`, `.def`, `.v` and `6_eco.gds`: the ECO round on the sign-off extraction of `6_final` in sessions of one mode at one corner (a fix session in `func` at SS: detoured clock leaves split, port registers lifted from behind split buffers, stronger drivers on nets over the slew limit, setup; then hold in `func` and `shift` at FF and SS), then the whole block routed again on the round's placement, globally and in detail, and fill; judged with `LAYOUT=6_eco` |
-| `make ecoclk` | `build/mrp/6_ecoclk.odb`, `.def`, `.v` and `6_ecoclk.gds`: the clock buffers listed in `flow/eco_clock_vt.txt` given their SLVT cells on the routed layout, with no cell or wire moved, so the sign-off extraction of `6_final` holds; judged with `LAYOUT=6_ecoclk` |
+| `make ecoclk` | `build/mrp/6_ecoclk.odb`, `.def`, `.v` and `6_ecoclk.gds`: the clock ECO stage on `6_final` (the flow's extraction in `6_final.spef`; the list chosen at SS and timed at TT and FF, in `eco_clock_vt.txt`, and the cells set aside, in `eco_clock_avoid.txt`), with no cell or wire moved; `make signoff` judges this layout unless `LAYOUT` names another |
 | `make eco2` | `build/mrp/6_eco2.odb` and `6_eco2.gds`: a second ECO round on `6_eco` with its sign-off extraction, which keeps the untouched clock nets on their guides when it routes the block again, finds detoured clock leaves by their summed guide length too and takes port registers through any cells; judged with `LAYOUT=6_eco2` |
-| `make signoff` | everything to the GDS of `6_final` (or of `LAYOUT`), then `signoff run signoff/mrp.toml` on it and the own checks |
+| `make signoff` | everything to the GDS of `6_ecoclk` (or of `LAYOUT`), then `signoff run signoff/mrp.toml` on it and the own checks |
 | `make own-checks` | `latency`, `reset-xstate`, `scan-flush`, `slvt-share`, `outline-check` and `idle-power` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets against the placed design |

@@ -902,6 +902,17 @@ The hand-off views were built from this layout by ``make -f
 flow/views.mk views`` and passed ``make -f flow/views.mk check-views``
 (24 checks).
 
+The release run, ``signoff run signoff/mrp.toml --release -j 12 -D
+layout=6_ecoclk --out build/signoff/mrp.release``, in a clean checkout of
+``08a8275`` (the flow of ``ead3b49`` and its records) over the same build
+folder, took 1,611 s and gave::
+
+  SIGNOFF PASS mrp: 29 passed; not applicable: lock, frozen, antenna,
+    levels, faults
+
+with the figures of ``signoff-14`` (``record`` 20 of 20). That commit is
+release 1.1.
+
 The worst paths on the SRAM macros, which have a typical view only, were
 read apart by ``make -f flow/views.mk sram-paths`` on this run's
 extraction. Each is an estimate. Both modes give the same hold. The slower

@@ -70,13 +70,16 @@ CI: `make eco` ran as a whole at `d3bbe53` (run `eco-4` on `route-3`), and
 its sessions by hand at `e659b2f` (run `eco-9`, whose fix session crashed),
 and `make eco2` at `1286591` (run `eco-5`).
 
-**Release 1.0** is commit `29d2644`, the flow of run `route-7` (signed
-off as `signoff-9`, `runs/signoff.rst` section 8), with its records in the
-commits after it. Its release run,
-`signoff run signoff/mrp.toml --release -j 8 -D layout=6_final --out build/signoff/mrp.release`,
-gave `SIGNOFF PASS mrp: 29 passed`. No release run has been made on the
-layout of the clock ECO; `doc/integration.rst` describes the hand-off
-views.
+**Release 1.1** is commit `08a8275`: the flow whose `make signoff` gives
+the layout of `eco-14` from the stages of `route-12`, signed off as
+`signoff-14`, with the hand-off views of that layout, which
+`doc/integration.rst` describes. Its release run,
+`signoff run signoff/mrp.toml --release -j 12 -D layout=6_ecoclk --out build/signoff/mrp.release`
+in a clean checkout of that commit over the same build folder, gave
+`SIGNOFF PASS mrp: 29 passed` (not applicable: lock, frozen, antenna,
+levels, faults; `runs/signoff.rst` section 13). **Release 1.0** was commit
+`29d2644`, the flow of run `route-7` (`signoff-9`, `runs/signoff.rst`
+section 8), whose release run gave `SIGNOFF PASS mrp: 29 passed` as well.
 
 **Open.** Nothing fails sign-off. The tree still builds the register
 cluster of `u_regs` and `u_clocks` at the end of a chain of 19 balancing
@@ -93,9 +96,8 @@ These weaknesses are known and left:
 
 * Hold is thinnest at FF, +9.3 ps on a scan input of the sorter's records
   (`u_sorter.load_record[4][2]` to `load_record[10][29]`), whose clock the
-  stage's slower leaf buffer moves; the new core stage's capture of the
-  job's tag from the AXI4-Lite register follows at +10.4 ps. SS and TT
-  have +19.0 ps and +15.5 ps.
+  stage's slower leaf buffer moves. SS and TT have +19.0 ps and
+  +15.5 ps.
 * The placement step does not always repeat at a fixed thread count. Of
   the runs from the same inputs, `det-a`, `det-b` and `route-8` agree;
   `route-7` and `route-9` each differ from them, and from each other, in

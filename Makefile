@@ -44,10 +44,10 @@ $(eval $(call content_stamp,2_floorplan,Placement,flow/floorplan.tcl flow/channe
 $(eval $(call content_stamp,3_place,Clock tree,flow/place.tcl flow/scan_swap.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,4_cts,Routing,flow/cts.tcl flow/hold.tcl flow/clock_taps.tcl flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
 $(eval $(call content_stamp,5_1_grt,END,flow/grt.tcl flow/repair_placed.tcl flow/hold.tcl flow/repair.tcl flow/clock_taps.tcl constraints/mrp_shift.sdc flow/channels.tcl constraints/mrp_func.sdc $(VIEWS)))
-$(eval $(call content_stamp,5_2_route,END,flow/route.tcl $(VIEWS)))
+$(eval $(call content_stamp,5_2_route,END,flow/route.tcl flow/short_edge_keepout.tcl $(VIEWS)))
 $(eval $(call content_stamp,6_final,END,flow/final.tcl constraints/mrp_func.sdc $(VIEWS)))
 
-.PHONY: synth floorplan global place cts grt route final eco ecoclk eco2 early bench ci check-floorplan clean FORCE \
+.PHONY: synth floorplan global place cts grt route final eco ecoclk eco2 early bench ci check-floorplan check-deck clean FORCE \
         latency reset-xstate scan-flush slvt-share outline-check idle-power own-checks signoff
 
 # ----------------------------------------------------------------------------
@@ -143,7 +143,7 @@ ECO_HOLD_SESSIONS := func:fast shift:fast func:slow shift:slow
 # flow/eco_route.tcl)
 define eco_round
 $(eval $(call content_stamp,$(1)_1,END,flow/eco.tcl flow/repair.tcl flow/channels.tcl flow/clock_taps.tcl constraints/mrp_func.sdc constraints/mrp_shift.sdc $(VIEWS)))
-$(eval $(call content_stamp,$(1),END,flow/eco_route.tcl $(VIEWS)))
+$(eval $(call content_stamp,$(1),END,flow/eco_route.tcl flow/short_edge_keepout.tcl $(VIEWS)))
 
 $(3)/parasitics/SS.spef: $(BUILD_DIR)/$(2).odb
 	-$(SIGNOFF) -D layout=$(2) --only parasitics --out $(3)
@@ -314,11 +314,18 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/$(LAYOUT).gds
 	$(SIGNOFF) -D layout=$(LAYOUT) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks && exit $$status
 
-# CI: the bench, mutants and coverage (from RTL freeze on), the flow through
+# The own deck that sign-off runs (signoff/rules/short_edge_gaps.drc), on
+# drawn cases a little inside each rule, which it must mark, and exactly at
+# it, which it must pass
+check-deck:
+	python3 tests/deck/short_edge_gaps.py $(BUILD_DIR)/checks/deck
+
+# CI: the own deck's cases, the bench, mutants and coverage (from RTL freeze on), the flow through
 # global placement with its checks, the early sign-off run on that database,
 # and the floorplan targets
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/mrp.ci
+	$(MAKE) check-deck
 	$(MAKE) global TIMING_DRIVEN=0
 	$(MAKE) early EARLY_DB=$(BUILD_DIR)/3_1_global.odb
 	$(MAKE) check-floorplan PLACED_DB=$(BUILD_DIR)/3_1_global.odb

@@ -18,6 +18,7 @@
 # at 8 threads and was stopped by the kernel.
 
 source flow/views.tcl
+source flow/short_edge_keepout.tcl
 
 read_physical
 read_libraries
@@ -108,8 +109,10 @@ dict for {name guides} $saved_guides {
 puts "ECO: [dict size $saved_guides] untouched clock nets given back their $restored guides"
 
 set start [clock seconds]
+add_short_edge_keepouts
 detailed_route -output_drc $build_dir/reports/${route_output}_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $route_end_iteration -verbose 1
+remove_short_edge_keepouts
 puts "ECO: detailed routing took [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $build_dir/reports/${route_output}_antennas.txt
 

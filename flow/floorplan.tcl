@@ -133,10 +133,19 @@ dict for {key box} $channels {
 # Pins
 # ----------------------------------------------------------------------------
 
-# The clock enters at the centre of the south edge, where the tree's root is
+# The clock enters at the centre of the south edge, where the tree's root
+# is, on the M5 track nearest the centre. Like every pin it is the layer's
+# minimum width: an even multiple of it breaks M5.W.3 of the kit's rules.
 set centre_x [expr {($core_left + $core_right) / 2}]
 set clock_pin_layer [lindex $pin_layers_vertical 0]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $centre_x 0] -pin_size {0.048 0.2} -force_to_die_boundary
+set clock_layer_db [[ord::get_db_tech] findLayer $clock_pin_layer]
+set clock_grid   [[ord::get_db_block] findTrackGrid $clock_layer_db]
+set clock_tracks [$clock_grid getGridX]
+set clock_origin [lindex $clock_tracks 0]
+set clock_step   [expr {[lindex $clock_tracks 1] - $clock_origin}]
+set clock_x [microns [expr {$clock_origin + round(double([dbu $centre_x] - $clock_origin) / $clock_step) * $clock_step}]]
+set clock_pin_width [microns [$clock_layer_db getWidth]]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0] -pin_size [list $clock_pin_width 0.2] -force_to_die_boundary
 
 # Every other pin by the written plan, each centred on a track of its layer
 set die_box [[ord::get_db_block] getDieArea]

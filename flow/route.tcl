@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/views.tcl
+source flow/short_edge_keepout.tcl
 
 read_physical
 read_libraries
@@ -13,8 +14,12 @@ set_routing
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# The grid's short M2 and M3 edges keep the manual's distance from the
+# wires (flow/short_edge_keepout.tcl)
+add_short_edge_keepouts
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
+remove_short_edge_keepouts
 check_antennas -report_file $build_dir/reports/route_antennas.txt
 
 # ----------------------------------------------------------------------------

@@ -80,3 +80,9 @@ reason = "the block answers only OKAY (2'b00) or SLVERR (2'b10), so the low resp
 [[rebuilt]]
 committed = "doc/pin_order.csv"
 built     = "build/mrp/views/pin_order.csv"
+
+# The project's own deck, run by sign-off over the whole die: the spacing
+# rules of the design rule manual at short edges of M2, M3, M8 and M9, which
+# the flow's deck does not measure (items own/short_edge_gaps/RULE)
+[decks]
+own = ["signoff/rules/short_edge_gaps.drc"]

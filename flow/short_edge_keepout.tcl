@@ -28,8 +28,14 @@ namespace eval short_edge_keepout {
   variable made {}
 }
 
+# The grid's shapes on one layer: each wire, and at each via's place the
+# box around that via's shapes on the layer (a stack from M2 to M5 puts two
+# overlapping pads on M3 there). A via's box that lies inside a wire of the
+# same extent across it (a pad on a rail) has no edge of its own and is left
+# out; fewer obstructions keep the router's memory down.
 proc short_edge_keepout::grid_boxes {block layer} {
-  set boxes {}
+  set wires {}
+  set pads [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
@@ -41,14 +47,43 @@ proc short_edge_keepout::grid_boxes {block layer} {
           }
           lassign [$sbox getViaXY] x y
           foreach box [$via getBoxes] {
-            if {[$box getTechLayer] eq $layer} {
-              lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            if {[$box getTechLayer] ne $layer} continue
+            set shape [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            if {[dict exists $pads "$x $y"]} {
+              lassign [dict get $pads "$x $y"] a0 b0 a1 b1
+              lassign $shape c0 d0 c1 d1
+              set shape [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
             }
+            dict set pads "$x $y" $shape
           }
         } elseif {[$sbox getTechLayer] eq $layer} {
-          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          lappend wires [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
       }
+    }
+  }
+  set across [dict create]
+  foreach wire $wires {
+    lassign $wire x0 y0 x1 y1
+    dict lappend across "y $y0 $y1" [list $x0 $x1]
+    dict lappend across "x $x0 $x1" [list $y0 $y1]
+  }
+  set boxes $wires
+  foreach shape [dict values $pads] {
+    lassign $shape x0 y0 x1 y1
+    set inside 0
+    foreach {key low high} [list "y $y0 $y1" $x0 $x1 "x $x0 $x1" $y0 $y1] {
+      if {![dict exists $across $key]} continue
+      foreach span [dict get $across $key] {
+        if {[lindex $span 0] <= $low && $high <= [lindex $span 1]} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} break
+    }
+    if {!$inside} {
+      lappend boxes $shape
     }
   }
   return $boxes

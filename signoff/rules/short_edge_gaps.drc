@@ -2,25 +2,19 @@
 # short_edge_gaps.drc  Gaps at short edges of the routing metals
 # ============================================================================
 #
-# The project's own KLayout deck, which sign-off runs over the whole die
-# (decks.own in signoff/mrp.toml). It measures the spacing rules of the
-# ASAP7 Design Rule Manual that depend on the lengths of the two facing
-# edges ("M1-M3 Design Rules", applied to M2 and M3, and "M8-M9 Design
-# Rules"). The flow's deck drops each gap whose marker touches an edge of
-# another length class than the rule's, and the ends of two wires always
-# touch their long sides: on the drawn cases of tests/deck, a little inside
-# each rule, it marked none of the M2 and M3 gaps, and gave the M8 cases
-# only under rules that sign-off counts as stock.
+# Sign-off runs this deck over the whole die (decks.own). It measures the
+# spacing rules of the ASAP7 Design Rule Manual that depend on the lengths
+# of the two facing edges ("M1-M3 Design Rules", applied to M2 and M3, and
+# "M8-M9 Design Rules"). The flow's deck drops each gap whose marker touches
+# an edge of another length class than the rule's, and the ends of two wires
+# always touch their long sides, so on the drawn cases of tests/deck it
+# marks none of the M2 and M3 gaps.
 #
-# Edges are those of the merged metal (drawing datatype 0, as the flow's
-# deck reads it). A gap is measured between two edges whose outsides face
-# each other and whose projections overlap, so that corner-to-corner gaps
-# (M2.S.6, M3.S.6) stay with the flow's deck. M1 is left out: its shapes are
-# the kit's cells, whose own M1 gaps break these rules (the flow's deck
-# prints those as M1.S.2 and M1.S.4-5 on stock blocks too). The grid's
-# M8 and M9 straps are measured by the same table.
-#
-# Inputs (-rd): input (GDS), top_cell, report (marker database), threads.
+# A gap is measured between two edges of the merged metal whose outsides
+# face each other and whose projections overlap. Corner-to-corner gaps
+# (M2.S.6, M3.S.6) stay with the flow's deck. M1 is left out because its
+# shapes are the kit's cells, whose own M1 gaps break these rules on stock
+# blocks too.
 
 source($input, $top_cell)
 report("Gaps at short edges of M2, M3, M8 and M9", $report)

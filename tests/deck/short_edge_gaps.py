@@ -1,11 +1,13 @@
-"""Cases for the own deck signoff/rules/short_edge_gaps.drc.
+#!/usr/bin/env python3
+# ============================================================================
+# short_edge_gaps.py  Drawn cases for the short-edge gap deck
+# ============================================================================
 
-Each case draws two shapes on one metal of the GDS layer map that the flow's
-deck reads, once a little closer than its rule (the deck must print that rule
-and nothing else) and once exactly at the rule (the deck must print nothing).
-Run: python3 tests/deck/short_edge_gaps.py OUT_DIR (needs the klayout module
-and the klayout command).
-"""
+# Each case draws two shapes on one metal, once 2 nm inside its rule, where
+# the deck must print that rule alone, and once exactly at it, where it must
+# print nothing. Usage: short_edge_gaps.py OUT_DIR (needs the klayout module
+# and the klayout command).
+
 import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree

@@ -14,13 +14,13 @@ straps over the whole block. The ports and registers are specified in the
 interface specification, and the function in the block specification.
 
 The pin plan (section 3) holds from run ``place-4`` on. The power, IR drop
-and open items are those of the sign-off run ``signoff-14`` on the layout
-of the clock ECO stage (run ``eco-14``) on run ``route-12``, which gave
+and open items are those of the sign-off run ``signoff-15`` on the layout
+of the clock ECO stage (run ``eco-15``) on run ``route-15``, which gave
 SIGNOFF PASS for ``mrp``. The views, the clock-tree arcs and mean clock
 arrivals of section 4, the chain lengths of section 6 and the port arc
 table of section 7 are those of that layout (``make -f flow/views.mk
 views``, ``check-views`` with 24 checks passed, and ``mean-arrivals``, on
-the sign-off parasitics of ``signoff-14``).
+the sign-off parasitics of ``signoff-15``).
 Figures that rest on the typical-only SRAM models (``fakeram_256x64`` and
 ``fakeram7_128x64``) are estimates and are marked so.
 
@@ -141,7 +141,8 @@ South  ``scan_in``, resets                       18    M5     117.8-126.7    0.5
 South  ``scan_en``, ``scan_out``                 17    M5     128.3-137.2    0.559   20-36
 =====  ========================================  ====  =====  =============  ======  =======
 
-The clock pin sits at x = 127.5 um on the south edge, on M5, below the root
+The clock pin sits at x = 127.5 um on the south edge, on M5 at the layer's
+minimum width (24 nm) like every signal pin, below the root
 of the block's clock tree (order 19 of the south edge). Within the input
 link the order is ``in_data[0]`` to ``in_data[127]``, then ``in_valid``,
 ``in_ready``, ``in_keep[0:1]`` and ``in_last``, then ``in_data[128]`` to
@@ -192,18 +193,18 @@ Clock         Period   Mode       Source
 
 The block's clock tree starts at the ``clk`` pin. The port budgets count from
 the register nearest the mean clock arrival of each clock. On the routed layout
-of ``route-12`` after the clock ECO (``make -f flow/views.mk mean-arrivals``)
-that register's arrival is 612.4 ps at SS, 444.4 ps at TT and 351.1 ps at FF
-for ``clk``, and 604.6, 440.2 and 349.6 ps for ``axi_clk``. The timing models
+of ``route-15`` after the clock ECO (``make -f flow/views.mk mean-arrivals``)
+that register's arrival is 614.2 ps at SS, 445.6 ps at TT and 351.2 ps at FF
+for ``clk``, and 604.2, 439.3 and 348.8 ps for ``axi_clk``. The timing models
 give the tree's spread as clock-tree path arcs of the ``clk`` pin, listed below
-(run ``route-12`` after the clock ECO, sign-off parasitics), and the top's
+(run ``route-15`` after the clock ECO, sign-off parasitics), and the top's
 tree must allow for them.
 
 ======================  =======  =======  =======
 Arc of ``clk`` (ps)     SS       TT       FF
 ======================  =======  =======  =======
-Minimum, rise and fall  373-399  280-293  227-234
-Maximum, rise and fall  585-636  437-457  352-364
+Minimum, rise and fall  375-400  281-294  228-234
+Maximum, rise and fall  590-629  441-461  356-368
 ======================  =======  =======  =======
 
 4.2 AXI4-Lite clock and phase
@@ -281,7 +282,7 @@ or together. The edges are derived in the block specification, section 11.
 
 The block has 16 scan chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and ``scan_en`` at 1 selects the scan inputs and opens every
-clock gate. The chains of run ``route-12`` hold 19,413 flip-flops, 15 chains
+clock gate. The chains of run ``route-15`` hold 19,413 flip-flops, 15 chains
 of 1,214 and one of 1,203. They shift at 100 MHz with 2.0 ns of budget at every
 port each way. Both reset inputs must be held high while the chains shift.
 The ASAP7 scan flip-flop has only an inverted output, so each stage inverts
@@ -312,8 +313,8 @@ All but clock, ``scan_en``, resets  ``scan_clk``  2.0 ns    Mode ``shift``
 ==================================  ============  ========  =======================================
 
 The timing models' arcs at the ports are listed below in ps, without derates
-or uncertainty (views of run ``route-12`` after the clock ECO, sign-off
-parasitics of ``signoff-14``), as printed by ``python3 scripts/port_arcs.py`` from the models that ``make views``
+or uncertainty (views of run ``route-15`` after the clock ECO, sign-off
+parasitics of ``signoff-15``), as printed by ``python3 scripts/port_arcs.py`` from the models that ``make views``
 writes. Each range runs over the ports of the row and takes the worse of
 rise and fall. Setup and hold are counted from the ``clk`` edge at the
 block's pin, and clock-to-output is given at a load of 5 fF.
@@ -321,19 +322,19 @@ block's pin, and clock-to-output is given at a load of 5 fF.
 ==============================  ============  ==========  ==========  ==========
 Ports                           Arc           SS          TT          FF
 ==============================  ============  ==========  ==========  ==========
-``in_*`` inputs                 Setup         -292..-216  -234..-192  -196..-173
-``in_*`` inputs                 Hold          273..340    223..265    200..224
-``in_ready``                    Clock to out  690         508         404
-``out_ready``                   Setup, hold   -150, 336   -121, 264   -102, 227
-``out_*`` outputs               Clock to out  619..661    455..491    361..394
-``desc_ready``                  Setup, hold   -103, 322   -93, 259    -85, 222
-``desc_*`` outputs              Clock to out  611..820    447..588    354..455
-``axil_*`` inputs               Setup         -289..-266  -239..-221  -206..-193
-``axil_*`` inputs               Hold          323..351    255..273    222..231
-``axil_*`` outputs              Clock to out  628..664    464..487    371..387
-``axil_phase``                  Clock to out  620         472         390
-``rst_core_n``, ``rst_axil_n``  Setup         -511..-396  -392..-310  -327..-262
-``scan_out``                    Clock to out  667..853    491..627    389..495
+``in_*`` inputs                 Setup         -293..-216  -235..-192  -196..-173
+``in_*`` inputs                 Hold          272..341    223..265    200..224
+``in_ready``                    Clock to out  687         506         403
+``out_ready``                   Setup, hold   -153, 340   -121, 265   -101, 226
+``out_*`` outputs               Clock to out  624..668    457..494    362..395
+``desc_ready``                  Setup, hold   -113, 323   -99, 259    -88, 222
+``desc_*`` outputs              Clock to out  618..826    451..591    356..456
+``axil_*`` inputs               Setup         -288..-261  -238..-220  -205..-192
+``axil_*`` inputs               Hold          319..349    252..271    218..230
+``axil_*`` outputs              Clock to out  626..674    462..494    370..392
+``axil_phase``                  Clock to out  616         470         389
+``rst_core_n``, ``rst_axil_n``  Setup         -507..-404  -390..-315  -326..-264
+``scan_out``                    Clock to out  657..885    488..644    392..505
 ==============================  ============  ==========  ==========  ==========
 
 The 13 AXI4-Lite inputs that the register map ignores (the two low address
@@ -359,12 +360,12 @@ Inside the block the M9 straps feed an M8 and M7 mesh, M5 and M6 straps over
 the band and the banks, and the M1 and M2 rails. The top must join every
 strap on M9, with straps that overlap them at the same x and width.
 
-The static IR drop of ``signoff-14`` was 1.59% (11.1 mV), from the block's
+The static IR drop of ``signoff-15`` was 1.59% (11.1 mV), from the block's
 M9 straps to the cell and macro pins, with each ``fakeram_256x64`` at 4 mW
 and the ``fakeram7_128x64`` at 2 mW (an estimate). The drops of the levels
 add, so the top's grid must keep its own drop to the block's straps within
 the remaining 1.41% of the 3% limit on each rail. The block's power on the
-sustained workload at TT was 125.7 mW in ``signoff-14``, most of it the
+sustained workload at TT was 125.7 mW in ``signoff-15``, most of it the
 SRAMs' stated figures (an estimate).
 
 9 Routing layers and keep-outs
@@ -381,12 +382,15 @@ placed inside the outline.
 10 Open items
 =============
 
-No sign-off item is open: ``signoff-14`` on the layout from which the
+No sign-off item is open: ``signoff-15`` on the layout from which the
 views were built passed every item, and ``signoff/pending`` is empty. The
-smallest margins are setup +18.7 ps at SS inside the block, +56.4 ps at SS
-on ``axil_phase``, hold +9.3 ps at FF (``u_sorter.load_record[4][2]_reg``
-to the scan input of ``u_sorter.load_record[10][29]_reg``) and +15.5 ps at
-TT, and port skew 39.0 ps on ``clk`` at SS against the 50 ps limit. A top whose flat timing reads
+smallest margins are setup +29.0 ps at SS inside the block, +61.9 ps at SS
+on ``axil_phase``, hold +8.3 ps at FF (``u_sorter.load_record[6][51]_reg``
+to the scan input of ``u_sorter.load_record[3][35]_reg``) and +12.0 ps at
+TT, and port skew 39.1 ps on ``clk`` at SS against the 50 ps limit. The
+drc of ``signoff-15`` read 110 of the die's 546 windows with the flow's
+deck, and a second run the 110 of another seed; the other windows were
+not read with that deck. A top whose flat timing reads
 hold a few ps worse than the block alone will see those paths first.
 
 The views have these limits of their own. No timing model of mode ``shift``

@@ -100,6 +100,24 @@ ECO stage that chooses its own list, on the layout of ``route-12`` with
 hold floors of 10 ps and 5 ps; their slack and hold are the flow's timer at
 SS and FF on the last list timed. ``signoff-14`` judges the layout of
 ``eco-14``.
+Runs ``gcd-stock`` and ``gcd-keepout`` (``closure.rst`` section 21) are
+the platform's ``gcd`` design routed by the platform's flow on 2 threads,
+without and with the short-edge keep-outs; their DRC is the count of the
+own deck's markers. Runs ``place-13``, ``cts-14``, ``grt-12`` and
+``route-13`` are the stages of ``make grt`` and ``make signoff`` from one
+clean checkout of ``1cc568f``; ``route-13`` was killed in detailed
+routing. ``route-14`` is detailed routing on the stages of ``grt-12`` with
+the keep-outs of ``427ca15``, at 10 threads; it was cut off in iteration 1
+when the machine was shut down, and its build folder was lost. Runs
+``place-14``, ``cts-15``, ``grt-13`` and ``route-15`` are ``make grt
+THREADS=12`` and then ``make signoff THREADS=10 SIGNOFF_ARGS=--record``
+from one clean checkout of ``6a17e41`` with an empty build folder;
+``eco-15`` is the clock ECO stage of that ``make signoff`` and
+``signoff-15`` its sign-off run. ``drc-1`` is ``signoff run
+signoff/mrp.toml --only drc --seed 8`` on the layout of ``eco-15``, whose
+windows hold the clock pin; the DRC of ``signoff-15`` and ``drc-1`` counts
+the markers outside the rules that stock blocks break, the own deck's
+included. Hold of ``grt-13`` is the worst of its last four hold sessions.
 
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
 Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflow  DRC      Area um2  Record
@@ -192,4 +210,18 @@ Run                    Commit      Stage      WNS ps    TNS ps    Hold   Overflo
 ``eco-13``             5b9ba4c     ECO        +22.5     0         +9.7   n/a       n/a      n/a       ``closure.rst``
 ``eco-14``             ead3b49     ECO        +18.7     0         +9.3   n/a       n/a      30,531    ``closure.rst``
 ``signoff-14``         ead3b49     sign-off   +18.7     0         +9.3   n/a       n/a      n/a       ``signoff.rst``
+``gcd-stock``          see record  routed     n/a       n/a       n/a    none      8        n/a       ``closure.rst``
+``gcd-keepout``        see record  routed     n/a       n/a       n/a    none      0        n/a       ``closure.rst``
+``place-13``           1cc568f     placed     +13.9     0         n/a    n/a       n/a      26,551    ``closure.rst``
+``cts-14``             1cc568f     tree       +0.2      0         -46.9  n/a       n/a      27,428    ``closure.rst``
+``grt-12``             1cc568f     global rt  +11.8     0         +20.0  none      n/a      30,518    ``closure.rst``
+``route-13``           1cc568f     routed     n/a       n/a       n/a    none      stopped  n/a       ``closure.rst``
+``route-14``           427ca15     routed     n/a       n/a       n/a    none      stopped  n/a       ``closure.rst``
+``place-14``           6a17e41     placed     +13.9     0         n/a    n/a       n/a      26,551    ``closure.rst``
+``cts-15``             6a17e41     tree       +0.2      0         -46.9  n/a       n/a      27,428    ``closure.rst``
+``grt-13``             6a17e41     global rt  +13.2     0         +17.1  none      n/a      30,500    ``closure.rst``
+``route-15``           6a17e41     routed     n/a       n/a       n/a    none      0        30,525    ``closure.rst``
+``eco-15``             6a17e41     ECO        +29.0     0         +8.3   n/a       n/a      n/a       ``closure.rst``
+``signoff-15``         6a17e41     sign-off   +29.0     0         +8.3   n/a       0        n/a       ``signoff.rst``
+``drc-1``              6a17e41     sign-off   n/a       n/a       n/a    n/a       0        n/a       ``signoff.rst``
 =====================  ==========  =========  ========  ========  =====  ========  =======  ========  =========================================
